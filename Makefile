@@ -358,3 +358,5 @@ vectors:
 
 clean:
 	rm -rf $(B)
+
+include flow/handoff.mk

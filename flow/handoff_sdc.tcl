@@ -1,0 +1,11 @@
+# ============================================================================
+# handoff_sdc.tcl : one mode's constraints as resolved on the routed block
+# ============================================================================
+
+# setup.tcl reads the file named by SDC_FUNC, which the hand-off rule points
+# at the mode's own constraints. The written copy holds the port budgets
+# against the register chosen in this layout, with no call to the helper.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+write_sdc $::env(SDC_OUT)
