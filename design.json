@@ -92,7 +92,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=axi",
-      "+test=workload"
+      "+test=workload",
+      "+test=rate"
     ]
   },
   "spec": "doc/specification.rst",

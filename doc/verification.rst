@@ -20,8 +20,8 @@ Murphi models check the protocol and the context pipelines before the RTL is
 written (section 4). Sign-off then repeats the bench on the netlists and
 judges coverage and mutants (section 5).
 
-All ten bench runs pass on the RTL, both in the project's simulation and in
-sign-off's bench check. The message model and the compressor's pipeline model
+All eleven bench runs pass on the RTL, both in the project's simulation and in
+sign-off's bench check, with the known misses of section 2 left out. The message model and the compressor's pipeline model
 pass, and the decompressor's pipeline model fails on its latency (P15), which
 stands as a miss. The scan shift check and the equivalence of the placed
 netlist passed on layout run 1, and the four-state reset check on the RTL.
@@ -32,7 +32,7 @@ final netlist of layout run 2. The status columns below give each result.
 2 Bench runs
 ============
 
-The testbench has the ten runs below, selected by ``+test=NAME``. Each ends
+The testbench has the eleven runs below, selected by ``+test=NAME``. Each ends
 with ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and applies the periods
 that it is given. All runs together must stay under 40 seconds, because
 sign-off repeats them for every netlist and mutant. On the RTL the ten runs
@@ -99,9 +99,30 @@ axi            Every register: reset values, write strobes, each byte strobe    
 workload       Sustained traffic on 64 contexts of each direction with the       passed
                sources always valid and the sinks always ready. It prints
                ``FIGURE cmp_cycles_per_header``, ``dcp_cycles_per_header``,
-               ``cmp_latency_cycles`` and ``dcp_latency_cycles``, and gives
-               the activity for power.
+               ``cmp_latency_cycles`` and ``dcp_latency_cycles``, fails above
+               2.000 cycles per header or 12 cycles of latency in either
+               direction, and gives the activity for power.
+rate           Every case of ``tests/cases/`` on both directions with the        passed
+               sources always valid and the sinks always ready, then packets
+               built by the bench for the decompressor's design cases 1, 2
+               and 4, three contexts in turn (case 5), IR repetitions and
+               reseeds followed at once by scaled TS bits, model
+               counterexample P15, and the compressor's cases (case 3, SN
+               and TS jumps, TTL, PT and RND changes, a new flow) held back
+               and then sent to the decompressor at full rate. Each stream
+               must keep 2.000 cycles per header in each direction. It prints
+               ``FIGURE rate_cmp_cycles_per_header`` and
+               ``rate_dcp_cycles_per_header``, the worst stream of each
+               direction.
 =============  ================================================================  ========
+
+Cycles per header are counted between headers taken while the source offered
+a header in every cycle since the one before, so gaps of the source and waits
+for feedback are left out. Every run also checks that each header leaves
+within 12 cycles of its acceptance, counted to the first cycle of its first
+output beat, in each direction. A header accepted within 16 cycles after its
+sink was not ready may have waited behind the sink, and its latency is not
+judged.
 
 The workload run on the RTL printed the figures below.
 
@@ -120,7 +141,7 @@ ORs a write into the old row. The kit's model also returns unknown data in
 every cycle without a read, which the bench keeps, so that data used later than
 the cycle after its read shows up.
 
-Two checks fail on the RTL and stand as known misses. They run only with
+Three checks fail on the RTL and stand as known misses. They run only with
 ``+known_misses``, so that the sign-off runs stay clean, and are listed below.
 
 ==============  ===================================================  ===========================
@@ -136,6 +157,12 @@ errors          A UOR-2-ID with an extension 3 that brings a         protocol sp
                 TS_STRIDE after that header, so the scaled bits
                 that follow fail their CRC, or on a CRC collision
                 rebuild a wrong header (4 class-B contexts).
+rate, every     A decompressor header with scaled TS bits is held    design specification,
+run             for the seed of an older header of its context, so   section 6.6
+                the streams that reseed take more than 2 cycles per
+                header (dcp_errors 2.045, design cases 2.426) and
+                the held headers leave up to 21 cycles after their
+                acceptance (13 in P15, 15 in the errors run).
 ==============  ===================================================  ===========================
 
 3 Model counterexamples as tests
@@ -186,8 +213,10 @@ P13    A division owner written before its result            Unscaled TS, pipeli
                                                              bits: rebuilt right
 P14    A result meeting its owner held in D5 is lost (found  IR with TS_STRIDE, then UO-1 with scaled TS two  ts
        in the first version of ROHC engine: decompressor)    cycles later: rebuilt right
-P15    First output 14 cycles after acceptance (a miss)      Unscaled, unscaled, scaled TS on one context at  ts
-                                                             2-cycle spacing: first output within 12 cycles
+P15    First output 13 cycles after acceptance (a miss):     After an idle gap of 8 and of 9 cycles, a        rate
+       a header with unscaled TS bits holds in D5 for its    UOR-2 with 13 unscaled TS bits, then UO-1 with
+       own division while the header behind it waits for     scaled bits and UO-0 at once: first output
+       the seed                                              within 12 cycles, 2 cycles per header
 =====  ====================================================  ===============================================  =============
 
 4 Murphi models

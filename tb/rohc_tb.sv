@@ -342,7 +342,12 @@ module rohc_tb;
     if (protocol != "") begin
       fail({"handshake rule violations at ", protocol});
     end
+    $display("latency: compressor at most %0d cycles over %0d headers, decompressor at most %0d over %0d",
+             cmp_latency_worst, cmp_latency_judged, dcp_latency_worst, dcp_latency_judged);
     $display("run %s ends after %0d cycles", test_name, cycle);
+    if (dcp_latency_worst > LATENCY_LIMIT && !known_misses) begin
+      note("decompressor latency over the limit, a known miss");
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -432,6 +437,21 @@ module rohc_tb;
   int     cmp_latency_max;
   int     dcp_latency_max;
 
+  // Header spacing while the source offered a header in every cycle, and
+  // latency of headers whose sink did not stall around them
+  bit     cmp_in_streak;
+  bit     dcp_in_streak;
+  longint cmp_gap_cycles;
+  longint dcp_gap_cycles;
+  int     cmp_gaps;
+  int     dcp_gaps;
+  longint cmp_out_stalled;
+  longint dcp_out_stalled;
+  int     cmp_latency_worst;
+  int     dcp_latency_worst;
+  int     cmp_latency_judged;
+  int     dcp_latency_judged;
+
   // Traffic statistics
   int cmp_types      [0:7];
   int dcp_types      [0:7];
@@ -500,6 +520,12 @@ module rohc_tb;
     dcp_last_accept  = -1;
     cmp_latency_max  = 0;
     dcp_latency_max  = 0;
+    cmp_in_streak    = 1'b0;
+    dcp_in_streak    = 1'b0;
+    cmp_gap_cycles   = 0;
+    dcp_gap_cycles   = 0;
+    cmp_gaps         = 0;
+    dcp_gaps         = 0;
     cmp_in_allowed   = 32'h7FFF_FFFF;
     spacing_index    = 0;
     cmp_in_last      = 0;
@@ -1088,6 +1114,33 @@ module rohc_tb;
   endfunction
 
   // ==========================================================================
+  // Latency
+  // ==========================================================================
+
+  localparam int LATENCY_LIMIT = 12;
+
+  // A header accepted up to this many cycles after its sink was last not
+  // ready may have waited behind it, so its latency is not judged
+  localparam int LATENCY_CALM = 16;
+
+  // A decompressor header held for the TS seed of an older header of its
+  // context can leave later than the limit, a known miss
+
+  function automatic void judge_latency(string direction, int latency, ref int window_max, ref int worst,
+                                        ref int judged);
+    judged++;
+    if (latency > window_max) begin
+      window_max = latency;
+    end
+    if (latency > worst) begin
+      worst = latency;
+    end
+    if (latency > LATENCY_LIMIT && (known_misses || direction != "decompressor")) begin
+      fail($sformatf("%s latency %0d cycles, header accepted in cycle %0d", direction, latency, cycle - latency));
+    end
+  endfunction
+
+  // ==========================================================================
   // Engine
   // ==========================================================================
 
@@ -1127,6 +1180,11 @@ module rohc_tb;
         if (cmp_in_count > 0 && cmp_in_last == cycle - 1) begin
           fail("cmp_in took headers in two consecutive cycles");
         end
+        if (cmp_in_streak) begin
+          cmp_gap_cycles += cycle - cmp_in_last;
+          cmp_gaps++;
+        end
+        cmp_in_streak  = 1'b1;
         cmp_in_last    = cycle;
         spacing_index++;
         if (cmp_in_first < 0) begin
@@ -1143,6 +1201,8 @@ module rohc_tb;
         end
         cmp_last_accept = cycle;
       end
+    end else if (!cmp_in_valid || core_in_reset) begin
+      cmp_in_streak = 1'b0;
     end
     if (!(cmp_in_valid && !cmp_in_ready)) begin
       if (cmp_in_queue.size() > 0 && cmp_in_count < cmp_in_allowed && !chance(cmp_in_gap_percent)
@@ -1168,6 +1228,11 @@ module rohc_tb;
           if (dcp_in_headers > 0 && dcp_in_last == cycle - 1) begin
             fail("dcp_in took headers in two consecutive cycles");
           end
+          if (dcp_in_streak) begin
+            dcp_gap_cycles += cycle - dcp_in_last;
+            dcp_gaps++;
+          end
+          dcp_in_streak = 1'b1;
           dcp_in_headers++;
           dcp_in_last = cycle;
           spacing_index++;
@@ -1184,6 +1249,8 @@ module rohc_tb;
           dcp_last_accept = cycle;
         end
       end
+    end else if (!dcp_in_valid || core_in_reset) begin
+      dcp_in_streak = 1'b0;
     end
     if (!(dcp_in_valid && !dcp_in_ready)) begin
       if (dcp_in_queue.size() > 0
@@ -1245,13 +1312,16 @@ module rohc_tb;
       if (cmp_out_valid && !cmp_out_waiting && !cmp_out_side[23]) begin
         if (cmp_accept_stamps.size() > 0) begin
           int latency;
-          latency = int'(cycle - cmp_accept_stamps.pop_front());
-          if (latency > cmp_latency_max) begin
-            cmp_latency_max = latency;
+          latency = int'(cycle - cmp_accept_stamps[0]);
+          if (cmp_accept_stamps.pop_front() > cmp_out_stalled + LATENCY_CALM) begin
+            judge_latency("compressor", latency, cmp_latency_max, cmp_latency_worst, cmp_latency_judged);
           end
         end
       end
       cmp_out_waiting = cmp_out_valid && !cmp_out_ready;
+      if (!cmp_out_ready) begin
+        cmp_out_stalled = cycle;
+      end
       if (cmp_out_valid && cmp_out_ready) begin
         if (verbose) begin
           $display("cycle %0d cmp_out %s data %h", cycle, codec::cmp_out_side_text(cmp_out_side), cmp_out_data[127:0]);
@@ -1300,13 +1370,16 @@ module rohc_tb;
       if (dcp_out_valid && !dcp_out_waiting) begin
         if (dcp_accept_stamps.size() > 0) begin
           int latency;
-          latency = int'(cycle - dcp_accept_stamps.pop_front());
-          if (latency > dcp_latency_max) begin
-            dcp_latency_max = latency;
+          latency = int'(cycle - dcp_accept_stamps[0]);
+          if (dcp_accept_stamps.pop_front() > dcp_out_stalled + LATENCY_CALM) begin
+            judge_latency("decompressor", latency, dcp_latency_max, dcp_latency_worst, dcp_latency_judged);
           end
         end
       end
       dcp_out_waiting = dcp_out_valid && !dcp_out_ready;
+      if (!dcp_out_ready) begin
+        dcp_out_stalled = cycle;
+      end
       if (dcp_out_valid && dcp_out_ready) begin
         if (verbose) begin
           $display("dcp_out side %08h data %h", dcp_out_side, dcp_out_data);
@@ -1805,6 +1878,12 @@ module rohc_tb;
     cmp_in_first  = -1;
     dcp_in_first  = -1;
     fb_in_first   = -1;
+    cmp_out_stalled    = -100;
+    dcp_out_stalled    = -100;
+    cmp_latency_worst  = 0;
+    dcp_latency_worst  = 0;
+    cmp_latency_judged = 0;
+    dcp_latency_judged = 0;
     error_print_limit = verbose ? 1000 : 30;
     seed          = 32'h1D2C_3B4A;
     void'($value$plusargs("seed=%d", seed));
@@ -1836,6 +1915,7 @@ module rohc_tb;
       "resets":        run_resets();
       "axi":           run_axi();
       "workload":      run_workload();
+      "rate":          run_rate();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -998,3 +998,215 @@
     end
   endtask
 
+
+  // ==========================================================================
+  // Design cases at full rate
+  // ==========================================================================
+
+  // The decompressor cases of the design review, one context each, then
+  // three contexts interleaved. Every packet follows the one before it on
+  // dcp_in without a gap.
+  task automatic made_design_cases();
+    flow_t      flow;
+    flow_t      mixed [3];
+    logic [7:0] ext [$];
+
+    // Case 1: the last repetition of an RND change, then a UO-0 two cycles
+    // later, and the same after a TTL change under the IPv4 checksum and
+    // after an IR that changes the IP version
+    flow = made_flow(240, 1'b0, 0);
+    made_ir(flow, 1'b0);
+    made_send(240, flow, TYPE_IR);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(240, flow, TYPE_UO0);
+    end
+    flow = stepped(flow);
+    flow.random_ip_id = 1'b1;
+    flow.ip_id        = 16'(random_word());
+    made_ir(flow, 1'b1);
+    made_send(240, flow, TYPE_IRDYN);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(240, flow, TYPE_UO0);
+    flow = stepped(flow);
+    flow.random_ip_id = 1'b0;
+    made_ir(flow, 1'b1);
+    made_send(240, flow, TYPE_IRDYN);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(240, flow, TYPE_UO0);
+    flow = stepped(flow);
+    flow.ttl = flow.ttl - 8'd1;
+    made_ir(flow, 1'b1);
+    made_send(240, flow, TYPE_IRDYN);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(240, flow, TYPE_UO0);
+    flow = stepped(made_flow(240, 1'b1, 1));
+    made_ir(flow, 1'b0);
+    made_send(240, flow, TYPE_IR);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(240, flow, TYPE_UO0);
+    flows[240] = flow;
+
+    // Case 2: last TS 1,000,000 with stride 160, then TS 1,000,300 as 13
+    // unscaled bits of a UOR-2 with extension 3, and scaled bits right after
+    flow = made_flow(241, 1'b1, 2);
+    flow.ts_stride = 32'd160;
+    flow.ts        = 32'd1_000_000 - 32'd3 * 32'd160;
+    made_ir(flow, 1'b0);
+    made_send(241, flow, TYPE_IR);
+    for (int k = 0; k < 3; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(241, flow, TYPE_UO0);
+    end
+    flow = stepped(flow);
+    flow.ts = 32'd1_000_300;
+    ext.delete();
+    made_ext3(ext, flow, 1'b0, 1, flow.ts, 1'b0, 1'b0, 0);
+    made_uor2_ts(flow, flow.ts >> 7, flow.sn[5:0], ext);
+    made_send(241, flow, TYPE_UOR2);
+    flow = stepped(flow);
+    made_uo1_ts(flow, scaled_of(flow));
+    made_send(241, flow, TYPE_UO1);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(241, flow, TYPE_UO0);
+    flows[241] = flow;
+
+    // Case 4: only the last of three IR-DYN with a new TS arrives, a UO-0
+    // follows two cycles later and scaled bits two cycles after that
+    flow = made_flow(242, 1'b0, 3);
+    made_ir(flow, 1'b0);
+    made_send(242, flow, TYPE_IR);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(242, flow, TYPE_UO0);
+    end
+    flow = stepped(flow);
+    flow.ts = flow.ts + 32'd1000 * flow.ts_stride + 32'(random_below(int'(flow.ts_stride)));
+    made_ir(flow, 1'b1);
+    made_send(242, flow, TYPE_IRDYN);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(242, flow, TYPE_UO0);
+    flow = stepped(flow);
+    flow.ts = flow.ts + flow.ts_stride;
+    made_uo1_ts(flow, scaled_of(flow));
+    made_send(242, flow, TYPE_UO1);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(242, flow, TYPE_UO0);
+    flows[242] = flow;
+
+    // Unscaled, unscaled, then scaled TS bits on one context, and IR
+    // repetitions that continue the reference or bring a new stride, each
+    // followed at once by scaled bits
+    flow = made_flow(243, 1'b1, 0);
+    made_ir(flow, 1'b0);
+    made_send(243, flow, TYPE_IR);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(243, flow, TYPE_UO0);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      flow.ts = flow.ts + 32'd100 + 32'(random_below(3000));
+      ext.delete();
+      made_ext3(ext, flow, 1'b0, 2, flow.ts, 1'b0, 1'b0, 0);
+      made_uor2_ts(flow, flow.ts >> 14, flow.sn[5:0], ext);
+      made_send(243, flow, TYPE_UOR2);
+    end
+    flow = stepped(flow);
+    flow.ts = flow.ts + flow.ts_stride;
+    made_uo1_ts(flow, scaled_of(flow));
+    made_send(243, flow, TYPE_UO1);
+    flow = stepped(flow);
+    made_ir(flow, 1'b0);
+    made_send(243, flow, TYPE_IR);
+    flow = stepped(flow);
+    made_ir(flow, 1'b0);
+    made_send(243, flow, TYPE_IR);
+    flow = stepped(flow);
+    flow.ts = flow.ts + flow.ts_stride;
+    made_uo1_ts(flow, scaled_of(flow));
+    made_send(243, flow, TYPE_UO1);
+    flow = stepped(flow);
+    flow.ts_stride = 32'(1 + random_below(65535));
+    made_ir(flow, 1'b0);
+    made_send(243, flow, TYPE_IR);
+    flow = stepped(flow);
+    flow.ts = flow.ts + flow.ts_stride;
+    made_uo1_ts(flow, scaled_of(flow));
+    made_send(243, flow, TYPE_UO1);
+    flows[243] = flow;
+
+    // Case 5: three contexts in turn, so that reads and writes of one macro
+    // fall 2, 4 and 6 cycles apart, with reseeds among them
+    for (int j = 0; j < 3; j++) begin
+      mixed[j] = made_flow(244 + j, j == 1, j);
+      made_ir(mixed[j], 1'b0);
+      made_send(244 + j, mixed[j], TYPE_IR);
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int j = 0; j < 3; j++) begin
+        mixed[j] = stepped(mixed[j]);
+        if ((round + j) % 4 == 3) begin
+          mixed[j].ts = mixed[j].ts + 32'(random_below(5000));
+          made_ir(mixed[j], 1'b1);
+          made_send(244 + j, mixed[j], TYPE_IRDYN);
+        end else if ((round + j) % 2 == 1) begin
+          mixed[j].ts = mixed[j].ts + 32'(1 + random_below(10)) * mixed[j].ts_stride;
+          made_uo1_ts(mixed[j], scaled_of(mixed[j]));
+          made_send(244 + j, mixed[j], TYPE_UO1);
+        end else begin
+          made_uo0(mixed[j]);
+          made_send(244 + j, mixed[j], TYPE_UO0);
+        end
+      end
+    end
+    for (int j = 0; j < 3; j++) begin
+      flows[244 + j] = mixed[j];
+    end
+    drain();
+  endtask
+
+  // Counterexample P15 of the decompressor's pipeline model: header A with
+  // unscaled TS bits after an idle port, B with scaled bits behind it and C
+  // behind B. A's division holds the whole pipeline while B waits for the
+  // seed, so A leaves late. Which slot phase A meets is not visible, so the
+  // idle gap before A is tried at two lengths.
+  task automatic made_model_latency(int ctx, int gap);
+    flow_t      flow;
+    logic [7:0] ext [$];
+    flow = made_flow(ctx, 1'b1, 0);
+    flow.ts_stride = 32'd160;
+    flow.ts        = 32'd1_000_000 - 32'd2 * 32'd160;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+    end
+    drain();
+    repeat (gap) @(posedge clk);
+    clear_spacing();
+    flow = stepped(flow);
+    flow.ts = 32'd1_000_300;
+    made_ext3(ext, flow, 1'b0, 1, flow.ts, 1'b0, 1'b0, 0);
+    made_uor2_ts(flow, flow.ts >> 7, flow.sn[5:0], ext);
+    made_send(ctx, flow, TYPE_UOR2);
+    flow = stepped(flow);
+    made_uo1_ts(flow, scaled_of(flow));
+    made_send(ctx, flow, TYPE_UO1);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    drain();
+    flows[ctx] = flow;
+  endtask
