@@ -95,7 +95,9 @@ axi            Every register: reset values, write strobes, each byte strobe    
                alone on REFRESH and every counter, RW1C, counters
                written and wrapping, SLVERR on unmapped addresses,
                ``axi_irq`` against its mask, and INVALIDATE with a header of
-               that context in flight (P7, P9).
+               that context in flight (P7). INVALIDATE of a compressor
+               context swept over the cycles around two back-to-back
+               headers that change the TTL and change it back (P9).
 workload       Sustained traffic on 64 contexts of each direction with the       passed
                sources always valid and the sinks always ready. It prints
                ``FIGURE cmp_cycles_per_header``, ``dcp_cycles_per_header``,
@@ -201,9 +203,12 @@ P7     Invalidation leaves headers in flight valid (both     INVALIDATE 3 to 9 c
                                                              (compressor), status 2 (decompressor)
 P8     Window row written before its quotient                Reseed then scaled headers at full rate: TS      ts
                                                              bits and stored window right
-P9     A stale header forwards to no one (found in the       INVALIDATE between two back-to-back headers of   axi
-       first version of ROHC engine: compressor)             one context: both leave as before the
-                                                             invalidation, the next header as IR
+P9     A stale header forwards to no one (found in the       INVALIDATE swept over two back-to-back headers   axi
+       first version of ROHC engine: compressor)             of one context, A lowering the TTL and B
+                                                             restoring it: a header that read the context
+                                                             before leaves as on a twin context without
+                                                             the invalidation, every header decodes, and
+                                                             the next header is IR
 P10    Decompressor write in D8 meets a read                 Headers of two contexts 6 cycles apart           vectors
 P11    D4 decodes without the update of the header in D6     Case 1: RND 0 to 1 in the last repetition, then  static_change
                                                              UO-0 two cycles later

@@ -411,6 +411,8 @@ module rohc_tb;
   logic [543:0] cmp_out_raw       [$];
   logic [31:0]  packet_log        [$];
   bit           log_packets;
+  packet_t      captured          [$];
+  int           capture_context;
   bit           race_checked;
   logic [543:0] dcp_out_raw       [$];
   logic [31:0]  fb_out_raw        [$];
@@ -503,6 +505,8 @@ module rohc_tb;
     fb_out_raw.delete();
     packet_log.delete();
     log_packets        = 1'b0;
+    captured.delete();
+    capture_context    = -1;
     race_checked       = 1'b0;
     dcp_queued_packets = 0;
     cmp_partial      = 1'b0;
@@ -904,6 +908,9 @@ module rohc_tb;
     cmp_types[packet_type]++;
     if (log_packets) begin
       packet_log.push_back(p.side0);
+    end
+    if (ctx == capture_context) begin
+      captured.push_back(p);
     end
     if (!loopback) begin
       return;
@@ -1461,6 +1468,7 @@ module rohc_tb;
   int           axi_data_wait;
   int           axi_delay;
   int           axi_timeout;
+  longint       axi_started;
 
   function automatic void axi_complete(logic [31:0] data, int response);
     axi_result_data[axi_completed]     = data;
@@ -1475,6 +1483,7 @@ module rohc_tb;
         0: begin
           if (axi_requests.size() > 0) begin
             axi_current      = axi_requests.pop_front();
+            axi_started      = cycle;
             axi_timeout      = 0;
             axi_address_done = 1'b0;
             axi_data_done    = 1'b0;

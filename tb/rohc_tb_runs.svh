@@ -1562,6 +1562,145 @@
     end
   endtask
 
+  // A write queued for the AXI master without waiting for its response
+  function automatic int post_write(logic [11:0] address, logic [31:0] value);
+    axi_request_t request;
+    request.write   = 1'b1;
+    request.address = address;
+    request.data    = value;
+    request.strobe  = 4'hF;
+    request.order   = 0;
+    request.delay   = 0;
+    axi_requests.push_back(request);
+    axi_issued++;
+    return axi_issued - 1;
+  endfunction
+
+  // INVALIDATE of a compressor context while header A, which lowers the
+  // TTL, and header B, which restores it, are in flight back to back. The
+  // write sweeps over the cycles around A's acceptance, with the compressor
+  // pipeline once held for an even and once for an odd number of cycles
+  // before, so that it lands in each stage pair of A and B. A header that
+  // read its context before the invalidation leaves exactly as the same
+  // header of a twin context without one, every header decodes on the
+  // lossless channel, and the first header after the write is an IR.
+  task automatic invalidate_between();
+    int      twin;
+    int      target;
+    int      filler;
+    int      ticket;
+    int      both_stale [0:1];
+    packet_t expected [$];
+    flow_t   flow;
+    longint  accepted;
+    longint  started;
+    string   text;
+
+    twin   = 20;
+    target = 21;
+    filler = 22;
+    both_stale = '{0, 0};
+    for (int hold = 0; hold < 2; hold++) begin
+      for (int delay = -6; delay <= 10; delay++) begin
+        flow = new_flow(twin, 1'b0, 1'b0, 0);
+        flows[twin] = flow;
+        flow.context_id = target;
+        flows[target] = flow;
+        offer(twin, 1'b1);
+        offer(target, 1'b1);
+        warm({twin, target}, 13);
+
+        // The twin's pair without invalidation
+        captured.delete();
+        capture_context = twin;
+        flows[twin].ttl = 8'd63;
+        offer(twin);
+        flows[twin].ttl = 8'd64;
+        offer(twin);
+        drain();
+        expected = captured;
+
+        // A stall of cmp_out with headers behind it holds the pipeline
+        flows[filler] = default_flow(filler);
+        offer_many(filler, 8);
+        cmp_stall_from   = cycle + 3;
+        cmp_stall_cycles = 16 + hold;
+        drain();
+
+        // The same pair on the target, with the write around it
+        captured.delete();
+        capture_context = target;
+        ticket = -1;
+        if (delay < 0) begin
+          ticket = post_write(REG_INVALIDATE, 32'(target));
+          repeat (-delay) @(posedge clk);
+        end
+        flows[target].ttl = 8'd63;
+        offer(target);
+        flows[target].ttl = 8'd64;
+        offer(target);
+        accepted = -1;
+        for (int k = 0; k < 12 && (ticket < 0 || accepted < 0); k++) begin
+          if (accepted < 0 && cmp_flight.size() > 0 && cmp_flight[cmp_flight.size() - 1].context_id == target) begin
+            accepted = cmp_flight[cmp_flight.size() - 1].accept_cycle;
+          end
+          if (ticket < 0 && k >= delay) begin
+            ticket = post_write(REG_INVALIDATE, 32'(target));
+          end
+          @(posedge clk);
+        end
+        while (axi_completed <= ticket) begin
+          @(posedge aclk);
+        end
+        started = axi_started;
+        if (axi_result_response[ticket] != RESP_OKAY) begin
+          fail("INVALIDATE write answered an error");
+        end
+        ir_after_cycle[target] = cycle;
+        repeat (30) @(posedge clk);
+        offer_many(target, 2);
+        drain();
+
+        // A and B as the twin's, or as IR where they read after the write
+        text = "";
+        foreach (captured[i]) begin
+          text = {text, " ", codec::type_name(captured[i].side0[26:24])};
+        end
+        if (captured.size() != 4 || expected.size() != 2) begin
+          fail($sformatf("invalidation sweep: %0d packets of the target, %0d of the twin", captured.size(),
+                         expected.size()));
+        end else begin
+          bit same [0:1];
+          for (int i = 0; i < 2; i++) begin
+            same[i] = captured[i].data0 == expected[i].data0 && captured[i].length == expected[i].length
+                      && captured[i].side0[31:8] == expected[i].side0[31:8];
+          end
+          if (!same[0] && captured[0].side0[26:24] != 3'(TYPE_IR)) begin
+            fail($sformatf("invalidation %0d cycles from A: A left as %s", int'(started - accepted),
+                           codec::cmp_out_side_text(captured[0].side0)));
+          end
+          if (!same[1] && captured[1].side0[26:24] != 3'(TYPE_IR)) begin
+            fail($sformatf("invalidation %0d cycles from A: B left as %s, the twin's as %s",
+                           int'(started - accepted), codec::cmp_out_side_text(captured[1].side0),
+                           codec::cmp_out_side_text(expected[1].side0)));
+          end
+          if (same[0] && same[1] && started - accepted >= -1 && started - accepted <= 8) begin
+            both_stale[(started - accepted) % 2 == 0 ? 0 : 1]++;
+          end
+        end
+        if (verbose) begin
+          $display("invalidation %0d cycles from A (hold %0d):%s", int'(started - accepted), hold, text);
+        end
+        capture_context = -1;
+      end
+    end
+    $display("invalidation between A and B: both as the twin's at even offsets %0d times, at odd offsets %0d",
+             both_stale[0], both_stale[1]);
+    if (both_stale[0] == 0 || both_stale[1] == 0) begin
+      fail("invalidation sweep did not place the write at both parities while A and B were in flight");
+    end
+  endtask
+
   // ==========================================================================
   // axi: the register map
   // ==========================================================================
@@ -1800,6 +1939,8 @@
     drain();
     offer(2, 1'b0, 1'b1);
     warm({2}, 4);
+
+    invalidate_between();
 
     // INVALIDATE: one decompressor context, then a UOR-2 on it
     write_register(REG_INVALIDATE, 32'h100 | 32'd3);
