@@ -330,6 +330,9 @@ the cycle of a D9 write of the same context wins.
 
 ``rst`` empties the pipeline, the divider, the result queue and the egress
 buffer, clears all valid bits and holds ``in_ready`` and ``out_valid`` low.
+The ready flip-flop is set through the reset, so ``in_ready`` is high in the
+first cycle after it, and a header taken then waits one cycle in the ingress
+register for phase 1.
 The registers of the gated banks are not reset. Their contents are used only
 under a valid flag that is.
 

@@ -1631,9 +1631,12 @@ module rohc_dcp
 
   logic ready_reg;
 
+  // Ready is set through the reset, so a header offered in the first cycle
+  // after it is taken. The pipeline is empty then, and the header waits one
+  // cycle in the ingress register for phase 1.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_reg <= 1'b0;
+      ready_reg <= 1'b1;
     end else begin
       ready_reg <= advance_next ? ready_if_advance : ready_if_hold;
     end
