@@ -267,8 +267,9 @@ in these cases:
   in the packet), granted in D3.
 - TS bits with Tsc = 0 or TS_STRIDE 0 (rule 3 of the protocol specification,
   design case 2): TS decoded in D4, granted in D5.
-- No TS bits and a reference without a valid or awaited seed: dividend TS_REF,
-  and the SN distance is added to the quotient.
+- No TS bits and a reference without a valid or awaited seed, or no TS bits
+  with a new TS_STRIDE in extension 3: dividend TS_REF, divisor the header's
+  stride, and the SN distance is added to the quotient.
 
 Grants go to the oldest request, one a cycle. Each division has a 3-bit tag.
 Its result enters a queue of four entries six cycles after its grant and can

@@ -858,7 +858,8 @@ module rohc_dcp
 
   // Seed of a header without a chain: a TS decoded from unscaled bits
   // (design case 2), or an inferred TS whose reference has no seed (design
-  // case 4). It is asked for in D5.
+  // case 4) or that comes with a new stride in extension 3. It is asked for
+  // in D5.
   seed_t d4_seed;
 
   always_comb begin
@@ -874,7 +875,8 @@ module rohc_dcp
         d4_seed.dividend = cand_direct;
         d4_seed.divisor  = d4_stride;
         d4_seed.addend   = 16'd0;
-      end else if (d4_fields.ts_k == 6'd0 && !d4_dyn.seed_valid && !d4_dyn.seed_wait) begin
+      end else if (d4_fields.ts_k == 6'd0 &&
+                   (d4_fields.stride_v || (!d4_dyn.seed_valid && !d4_dyn.seed_wait))) begin
         d4_seed.request  = 1'b1;
         d4_seed.pending  = 1'b1;
         d4_seed.chain    = 1'b0;
@@ -914,7 +916,7 @@ module rohc_dcp
     stride    = f.stride_v ? f.stride : d.stride;
     asks      = !f.chain && stride != 16'd0 && !f.bad && !s4_meta.disabled &&
                 ((f.ts_k != 6'd0 && f.ts_unscaled) ||
-                 (f.ts_k == 6'd0 && !d.seed_valid && !d.seed_wait));
+                 (f.ts_k == 6'd0 && (f.stride_v || (!d.seed_valid && !d.seed_wait))));
     waits_own = s4_valid && (s4_seed.pending ? !continues(f, d) : asks);
   endfunction
 
