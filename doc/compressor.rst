@@ -139,11 +139,13 @@ d1 to d5      C4-C12  their window entries, by ring position
 stored        --      rows as read in C1
 ============  ======  ==========================================================
 
-The last header of the context is the newest matching source, or the stored
-row when none is in flight. Its SN, IP-ID offset and TS_SCALED are taken from
-the matches directly, apart from the window merge, to keep the deltas short.
-The state decided in C5 reaches the next header of the context two cycles
-later at its C4, where it replaces the stored state before C5.
+The matches are decided in C1 against the older headers that are not stale
+in that cycle, and they are kept when a matched header turns stale later
+(section 8). The last header of the context is the newest matching source,
+or the stored row when none is in flight. Its SN, IP-ID offset and TS_SCALED
+are taken from the matches directly, apart from the window merge, to keep the
+deltas short. The state decided in C5 reaches the next header of the context
+two cycles later at its C4, where it replaces the stored state before C5.
 
 4.3 Window ring
 ---------------
@@ -330,12 +332,26 @@ forwarded state, in the order of the protocol specification.
 
 An invalidation clears the valid bits of the context, or of all contexts, at
 the end of its cycle. A header that has read its context (in C2 or later, or
-in C1 in that cycle) is marked stale: it is classified and leaves as if the
-invalidation had come after it, but it writes no row, sets no valid bit and
-is no forwarding source. Every header that reads its context later, including
-one accepted in the invalidation cycle or still waiting in the ingress
-register, finds the context invalid and resets it. With nothing held this is
-every header accepted from the invalidation cycle on.
+in C1 in that cycle) is marked stale. It writes no row and sets no valid bit,
+but it is classified and leaves as if the invalidation had come after it.
+Every header that reads its context later, including one accepted in the
+invalidation cycle or still waiting in the ingress register, finds the
+context invalid and resets it. With nothing held this is every header
+accepted from the invalidation cycle on.
+
+A stale header stays a forwarding source for the younger headers that read
+the context before the same invalidation, and is no source for a header that
+reads it afterwards, because the matches are taken in C1 (section 4.2). Every
+header that leaves the compressor must decode at a decompressor that has
+received all older headers. The output of a stale header stands, so such a
+decompressor has taken its update, and a younger stale header must be
+compressed against it too. For example, header A of a flow in SO carries
+TTL 63 after a run of TTL 64 and leaves as IR-DYN, and header B, accepted two
+cycles later, carries TTL 64 again. The invalidation lands while A is in C3
+and B in C1. Compared with the stored row, B would find no change and leave
+as UO-0, which the decompressor rebuilds with A's TTL of 63, so B would fail
+its CRC. With A's row forwarded, B finds the TTL changed and leaves as IR-DYN,
+as it would without the invalidation.
 
 A reset empties the pipeline and the output queue, clears the valid bits and
 the pending feedback, and holds ``in_ready`` and ``out_valid`` low from the

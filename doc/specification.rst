@@ -170,8 +170,10 @@ decompressor, section 5. In short:
   of the older header in D5 is loaded into its D4 row as that header leaves
   D5.
 - A compressor header that has read its context when the context is
-  invalidated is stale. It leaves as classified but writes nothing and is no
-  forwarding source, so every later header finds the context invalid.
+  invalidated is stale. It leaves as classified and writes nothing. It still
+  forwards to the younger headers that read the context before the
+  invalidation, so they leave as if the invalidation had come after them,
+  and every header that reads the context later finds it invalid.
 
 6.3 Compressor context loop
 ---------------------------
@@ -625,9 +627,10 @@ The models found these faults.
   ever. The result is now applied after the owner's own update in D5.
 - A stale compressor header forwarded to no one, so a younger stale header
   was classified against the stored row, not as if the invalidation had come
-  after it. The model's fix lets stale headers forward to younger stale
-  headers. The RTL does not follow it: a stale header is no forwarding source
-  (section 6.2). This difference is open.
+  after it, and could fail at a decompressor that had taken the older
+  header's update. Stale headers now forward to younger stale headers. The
+  RTL does the same, because a header takes its forwarding sources in C1 and
+  keeps them when they turn stale later (ROHC engine: compressor, section 8).
 - The decompressor's first output can leave 14 cycles after acceptance, when a
   header with scaled TS bits waits before D4 for the seed of an older header
   of its context and an older owner of a division is also held in D9 for its

@@ -213,8 +213,10 @@ begin
 end;
 
 -- An invalidation clears the valid bit. The compressor marks every header
--- that has read the context stale (no write, no forwarding), the
--- decompressor clears the valid flag of every row in flight.
+-- that has read the context stale (no write, forwarding only to younger
+-- stale headers), the decompressor clears the valid flag of every row in
+-- flight. The compressor header that has just entered C1 reads after the
+-- invalidation, so it finds the context invalid and is not stale.
 procedure invalidate(c : context_t);
 begin
   base[c].valid := false;
@@ -226,7 +228,7 @@ begin
   endif;
   for t : stage_t do
     if pipe[t].busy & pipe[t].ctx = c then
-      if DIRECTION = 0 & t >= 1 then
+      if DIRECTION = 0 & t > read_stage() then
         pipe[t].stale := true;
       else
         pipe[t].row.valid := false;
