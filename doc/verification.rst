@@ -68,9 +68,10 @@ errors         CRC failures, repair by wraparound and by previous reference,    
                each choice of RX, TSS and TIS and a TIME_STRIDE of 1 to 4
                octets, extensions 0 to 3 after UOR-2 and UO-1-ID, strides
                brought by extension 3 and removed by IR-DYN, unscaled TS
-               bits with a stride set, repairs whose result must carry the
-               exact repair field, and TS seeds of eight contexts in flight
-               with ``dcp_out`` stalling.
+               bits with a stride set, a stride brought by extension 3 of a
+               UOR-2-ID without TS bits and followed by scaled bits, repairs
+               whose result must carry the exact repair field, and TS seeds
+               of eight contexts in flight with ``dcp_out`` stalling.
 ts             TS_SCALED seeds in both directions: a random first TS, a          passed
                silence of more than 15 strides, stride changes, and the cases
                of section 3 on timestamps (P5, P8, P12 to P15). 64 contexts
@@ -89,8 +90,7 @@ resets         Each reset alone in mid-traffic and both together. Ready and     
                valid outputs low from the cycle the internal reset asserts,
                SLVERR from AXI during a core reset, configuration and traffic
                kept over an AXI reset, and a transfer on every port in the
-               first cycle after each reset ends (``dcp_in`` is allowed one
-               cycle more, a known miss).
+               first cycle after each reset ends.
 axi            Every register: reset values, write strobes, each byte strobe     passed
                alone on REFRESH and every counter, RW1C, counters
                written and wrapping, SLVERR on unmapped addresses,
@@ -143,22 +143,12 @@ ORs a write into the old row. The kit's model also returns unknown data in
 every cycle without a read, which the bench keeps, so that data used later than
 the cycle after its read shows up.
 
-Three checks fail on the RTL and stand as known misses. They run only with
-``+known_misses``, so that the sign-off runs stay clean, and are listed below.
+One check fails on the RTL and stands as a known miss. It runs only with
+``+known_misses``, so that the sign-off runs stay clean, and is listed below.
 
 ==============  ===================================================  ===========================
 Run             Check                                                Specification
 ==============  ===================================================  ===========================
-resets          ``dcp_in`` takes the packet offered in the first     interface specification,
-                cycle after the core reset ends. The decompressor's  section 8
-                ready is a flip-flop that is still low then, so the
-                transfer comes one cycle later.
-errors          A UOR-2-ID with an extension 3 that brings a         protocol specification,
-                TS_STRIDE and carries no TS bits, followed by        section 7.2
-                scaled TS bits. TS_SCALED is not taken as TS div
-                TS_STRIDE after that header, so the scaled bits
-                that follow fail their CRC, or on a CRC collision
-                rebuild a wrong header (4 class-B contexts).
 rate, every     A decompressor header with scaled TS bits is held    design specification,
 run             for the seed of an older header of its context, so   section 6.6
                 the streams that reseed take more than 2 cycles per

@@ -453,9 +453,8 @@
 
       // In class B a stride in extension 3 of a UOR-2-ID, which carries no
       // TS bits: TS follows SN with the new stride, and TS_SCALED is the
-      // quotient of that TS. The design misses this case (the scaled bits
-      // that follow do not decode), so it runs only when asked for.
-      if (class_b(flow) && known_misses) begin
+      // quotient of that TS
+      if (class_b(flow)) begin
         flow.ts_stride = 32'(1 + random_below(65535));
         flow = stepped(flow);
         ext.delete();

@@ -1512,9 +1512,7 @@
       fail("cmp_in did not take the header offered in the first cycle after the core reset");
     end
 
-    // The decompressor's ready is a flip-flop that is low in the first cycle
-    // after the reset, so this holds only when the known misses are run
-    if (dcp_in_first < 0 || dcp_in_first - release_edge > (known_misses ? 0 : 1)) begin
+    if (dcp_in_first != release_edge) begin
       fail("dcp_in did not take the packet offered in the first cycle after the core reset");
     end
     drain(10000);
