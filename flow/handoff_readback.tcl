@@ -247,7 +247,7 @@ close $file
 # ----------------------------------------------------------------------------
 
 # Port by port, the largest gap between the model read by the top and the
-# routed block with its SPEF.
+# routed block with its SPEF. A gap beyond the hold uncertainty fails.
 if {$role eq "top" && [info exists ::env(READBACK_BLOCK)]} {
   set file [open $::env(READBACK_BLOCK)]
   set block_figures {}
@@ -275,6 +275,7 @@ if {$role eq "top" && [info exists ::env(READBACK_BLOCK)]} {
     lassign $name group direction index
     set what [expr {$direction eq "in" ? ($index == 2 ? "setup" : "hold") : ($index == 2 ? "out_max" : "out_min")}]
     puts [format "compare: %s %-9s %-8s largest gap %7.1f ps" $corner $group $what $gap]
+    if {abs($gap) > 10.0} { fail "$group $what of the model is $gap ps off the block" }
   }
 }
 
