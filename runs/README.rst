@@ -51,3 +51,4 @@ records.
 * signoff3.rst: full sign-off runs on run 10 (base, from a clean checkout) and
   on its ECO
 * eco1.rst: the ECO round to 952.32 MHz on run 10
+* handoff1.rst: both revisions' hand-off views, read back in a modem-side top
