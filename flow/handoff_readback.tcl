@@ -227,13 +227,15 @@ close $file
 set summary {}
 foreach {group clock inputs outputs} $groups {
   set sram ""
-  if {$role eq "block" && ([touches_sram $inputs max] || [touches_sram $outputs max])} { set sram "sram" }
+  foreach delay {max min} {
+    if {$role eq "block" && ([touches_sram $inputs $delay] || [touches_sram $outputs $delay])} { set sram "sram" }
+  }
   lappend summary [list $group \
     [worst $figures $group in 2 max] [worst $figures $group in 3 max] \
     [worst $figures $group out 2 max] [worst $figures $group out 3 min] $sram]
 }
 
-puts [format "%-9s %10s %10s %12s %12s" group setup hold out_max out_min]
+puts "figures: corner, interface, setup, hold, latest and earliest output (ps)"
 foreach row $summary {
   lassign $row group setup hold late early sram
   puts [format "figures: %s %-9s %10.1f %10.1f %12.1f %12.1f %s" $corner $group $setup $hold $late $early $sram]
