@@ -21,7 +21,7 @@ the manifest. The commands were as follows.
 
     make handoff BUILD=$BUILD THREADS=4            # 4 min 57 s, views and SDC
     make handoff BUILD=$BUILD THREADS=4            # 14 s, nothing to redo
-    make handoff-readback BUILD=$BUILD THREADS=4   # 52 s, 12 sessions
+    make handoff-readback BUILD=$BUILD THREADS=4   # 48 s, 12 sessions
 
 The layouts predate the note of the commit that each run now leaves beside
 its log, so their four notes (``6_final``, ``6_gds``, ``eco_final``,
@@ -160,8 +160,8 @@ FF      axi         105.2 / 105.2     57.9 /  57.9    262.4 / 262.7    151.3 / 1
 
 The figures are taken at the block's clock pin, so they contain the block's
 insertion delay. This is why an input's hold figure is near 200 ps at SS.
-The worst path of every interface starts and ends at flops, so none of
-these figures rests on the SRAM's typical-only view.
+No worst path of an interface, for setup or for hold, starts or ends at an
+SRAM, so none of these figures rests on the SRAM's typical-only view.
 
 Port by port, the model is never more than 8.4 ps from the block, and never
 more than 0.4 ps on the optimistic side. The largest gap at each corner is
