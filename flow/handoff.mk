@@ -44,12 +44,13 @@ $(E)/views/$(DESIGN_TOP).%.sdc: $(E)/6_final.odb constraints/$(DESIGN_TOP)_%.sdc
 # ----------------------------------------------------------------------------
 
 # Each run that makes a hand-off file leaves the commit it was made from
-# beside its log, written as soon as its result is newer than the note.
+# beside its log, written as soon as its result is newer than the note. A
+# tree without its history records "no commit".
 # $(1): log name, $(2): the run's result
 define handoff_run
 HANDOFF_NOTES += $(B)/logs/$(1).commit
 $(B)/logs/$(1).commit: $(2)
-	@git describe --always --dirty > $$@
+	@git describe --always --dirty > $$@ 2>/dev/null || echo "no commit" > $$@
 endef
 
 $(eval $(call handoff_run,6_final,$(B)/6_final.odb))
@@ -96,7 +97,7 @@ $(eval $(call handoff_revision,base,$(B),6_final,6_gds,7))
 $(eval $(call handoff_revision,eco,$(E),eco_final,eco_gds,eco))
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_NOTES)
-	@{ echo "$(DESIGN_TOP) hand-off views, gathered at commit $$(git describe --always --dirty)"; \
+	@{ echo "$(DESIGN_TOP) hand-off views, gathered at commit $$(git describe --always --dirty 2>/dev/null || echo none)"; \
 	  echo "base: clk 921.6 MHz, aclk 460.8 MHz; eco: clk 952.32 MHz, aclk 476.16 MHz"; \
 	  echo "Run: the log in $(B)/logs of the run that made the file, and its commit."; echo; \
 	  printf '%-26s %-15s %-20s %s\n' File Revision Run Commit; \
