@@ -14,6 +14,7 @@ set ::macro_channel           8.0
 set ::macro_back_gap          0.072
 set ::macro_halo              {1.0 2.0}
 set ::mouth_depth             6.0
+set ::macro_stack_rows        6
 set ::tap_distance            25
 set ::tap_reach               30
 set ::row_min_width           14.0
