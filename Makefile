@@ -45,7 +45,7 @@ export SYNTH_DIR := $(B)/synth
 
 .PHONY: eco eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share all synth floorplan place cts route finish views ci-flow signoff-early \
         check-floorplan check-floorplan-bad check-constraints clock-report \
-        equiv-synth equiv-placed scan-shift scan-shift-bad model vectors clean FORCE
+        equiv-synth equiv-placed scan-shift scan-shift-final scan-shift-bad model vectors clean FORCE
 
 all: finish views
 
@@ -119,7 +119,7 @@ $(B)/3_place.odb: $(B)/keys/3_place
 	$(call logged,STAGE_IN=$(B)/3_1_global.odb $(call pnr_run,flow/place.tcl),3_place)
 
 $(B)/keys/4_cts: $(B)/3_place.odb FORCE
-	$(call content_key,$< flow/cts.tcl flow/report.tcl $(FLOW_COMMON),$(VT_FLAVOURS))
+	$(call content_key,$< flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/report.tcl $(FLOW_COMMON),$(VT_FLAVOURS))
 $(B)/4_cts.odb: $(B)/keys/4_cts
 	$(call logged,STAGE_IN=$(B)/3_place.odb $(call pnr_run,flow/cts.tcl),4_cts)
 
@@ -224,6 +224,12 @@ equiv-placed: $(B)/3_1_global.v
 scan-shift: $(B)/3_1_global.v
 	$(call logged,python3 scripts/scan_shift.py --netlist $< --top $(DESIGN_TOP) --work $(B)/scan_shift,scan_shift)
 	@tail -n 3 $(B)/logs/scan_shift.log
+
+# The chains are ordered again once the clock trees stand, so the routed
+# netlist is flushed too.
+scan-shift-final: $(B)/6_final.v
+	$(call logged,python3 scripts/scan_shift.py --netlist $< --top $(DESIGN_TOP) --work $(B)/scan_shift_final,scan_shift_final)
+	@tail -n 3 $(B)/logs/scan_shift_final.log
 
 # The flush must fail on a netlist with one chain cut.
 scan-shift-bad: $(B)/3_1_global.v
@@ -344,7 +350,7 @@ SIGNOFF_JOBS  ?= 4
 
 signoff: finish views clock-report picture congestion-picture
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
-	$(MAKE) scan-shift xcheck xcheck-netlist vt-share
+	$(MAKE) scan-shift scan-shift-final xcheck xcheck-netlist vt-share
 
 # ----------------------------------------------------------------------------
 # Model and vectors
