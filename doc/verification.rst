@@ -120,7 +120,9 @@ rate           Every case of ``tests/cases/`` on both directions with the       
 
 Cycles per header are counted between headers taken while the source offered
 a header in every cycle since the one before, so gaps of the source and waits
-for feedback are left out. Every run also checks that each header leaves
+for feedback are left out. A decompressor header taken in the first cycle
+after a core reset waits one cycle for its slot phase (ROHC engine:
+decompressor, section 9), so its spacing to the next header is not counted. Every run also checks that each header leaves
 within 12 cycles of its acceptance, counted to the first cycle of its first
 output beat, in each direction. A header accepted within 16 cycles after its
 sink was not ready may have waited behind the sink, and its latency is not

@@ -1239,7 +1239,10 @@ module rohc_tb;
             dcp_gap_cycles += cycle - dcp_in_last;
             dcp_gaps++;
           end
-          dcp_in_streak = 1'b1;
+
+          // A header taken in the first cycle after a core reset waits one
+          // cycle for its slot phase, so the spacing counts from the next one
+          dcp_in_streak = dcp_in_first >= 0;
           dcp_in_headers++;
           dcp_in_last = cycle;
           spacing_index++;
