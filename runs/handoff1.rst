@@ -207,7 +207,17 @@ header bytes 60 to 63 (``cmp_in_data[511:480]``, with ``cmp_in_side[24:23]``)
 and the constant ``dcp_out_data[511:480]``, which have no timing arc in the
 model or path in the block.
 
-6 Not checked
+6 From a clean checkout
+=======================
+
+A clean clone at commit 37339db ran ``make handoff-readback`` from an empty
+build folder with THREADS=4: synthesis, the base layout, the ECO round, the
+views of both revisions and the twelve read-back sessions took 20 min 51 s,
+and every read-back passed with its largest gap at 4.3 ps. That clone holds
+two RTL fixes made after run 10, so its layouts are not those of run 10 and
+round E1, and its figures are not used above.
+
+7 Not checked
 =============
 
 No top was placed or routed against the abstract, so pin access from outside
