@@ -70,8 +70,11 @@ errors         CRC failures, repair by wraparound and by previous reference,    
                brought by extension 3 and removed by IR-DYN, unscaled TS
                bits with a stride set, a stride brought by extension 3 of a
                UOR-2-ID without TS bits and followed by scaled bits, repairs
-               whose result must carry the exact repair field, and TS seeds
-               of eight contexts in flight with ``dcp_out`` stalling.
+               whose result must carry the exact repair field, TS seeds
+               of eight contexts in flight with ``dcp_out`` stalling, and
+               two contexts reseeding back to back with a header of each
+               waiting for its own seed, under a 4-cycle ``dcp_out`` stall
+               at 16 offsets.
 ts             TS_SCALED seeds in both directions: a random first TS, a          passed
                silence of more than 15 strides, stride changes, and the cases
                of section 3 on timestamps (P5, P8, P12 to P15). 64 contexts

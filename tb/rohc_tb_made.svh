@@ -998,6 +998,55 @@
   endtask
 
 
+  // Two contexts reseed back to back, and a header without TS bits of each
+  // follows, so that a row waiting for its own seed meets the other
+  // context's seed at the queue head. dcp_out stalls for 4 cycles at a
+  // different offset in each round, so that the rows meet it while moving
+  // and while held. Scaled bits later show which seed each row took.
+  task automatic made_seed_tags();
+    flow_t flow [2];
+    for (int round = 0; round < 16; round++) begin
+      int first;
+      first = round % 2;
+      for (int j = 0; j < 2; j++) begin
+        if (round == 0) begin
+          flow[j] = made_flow(238 + j, j == 1, j);
+          made_ir(flow[j], 1'b0);
+          made_send(238 + j, flow[j], TYPE_IR);
+        end
+      end
+      drain();
+      for (int k = 0; k < 2; k++) begin
+        int j;
+        j = (first + k) % 2;
+        flow[j] = stepped(flow[j]);
+        flow[j].ts = flow[j].ts + 32'd20 * flow[j].ts_stride + 32'(random_below(int'(flow[j].ts_stride)));
+        made_ir(flow[j], 1'b1);
+        made_send(238 + j, flow[j], TYPE_IRDYN);
+      end
+      for (int k = 0; k < 2; k++) begin
+        int j;
+        j = (round / 2 % 2 == 0) ? (first + 1 + k) % 2 : (first + k) % 2;
+        flow[j] = stepped(flow[j]);
+        made_uo0(flow[j]);
+        made_send(238 + j, flow[j], TYPE_UO0);
+      end
+      for (int j = 0; j < 2; j++) begin
+        flow[j] = stepped(flow[j]);
+        flow[j].ts = flow[j].ts + 32'd2 * flow[j].ts_stride;
+        made_uo1_ts(flow[j], scaled_of(flow[j]));
+        made_send(238 + j, flow[j], TYPE_UO1);
+      end
+      dcp_stall_from   = cycle + 4 + round;
+      dcp_stall_cycles = 4;
+    end
+    drain();
+    dcp_stall_cycles = 0;
+    for (int j = 0; j < 2; j++) begin
+      flows[238 + j] = flow[j];
+    end
+  endtask
+
   // ==========================================================================
   // Design cases at full rate
   // ==========================================================================

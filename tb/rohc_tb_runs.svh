@@ -1103,6 +1103,7 @@
     made_extensions();
     made_repairs();
     made_seeds();
+    made_seed_tags();
 
     report_traffic();
     check_counters();
