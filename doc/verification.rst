@@ -35,9 +35,9 @@ final netlist of layout run 2. The status columns below give each result.
 The testbench has the eleven runs below, selected by ``+test=NAME``. Each ends
 with ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and applies the periods
 that it is given. All runs together must stay under 40 seconds, because
-sign-off repeats them for every netlist and mutant. On the RTL the ten runs
-take 84,000 cycles and 3.0 s of simulation together, compilation aside, of
-which the loopback run takes 33,000 cycles and 1.3 s.
+sign-off repeats them for every netlist and mutant. On the RTL the eleven
+runs take 101,000 cycles and 3.9 s of simulation together, compilation aside,
+of which the loopback run takes 33,000 cycles and 1.4 s.
 
 =============  ================================================================  ========
 Run            Checks                                                            Status
@@ -280,7 +280,7 @@ project's own scripts the rest. Layout run 2 is the current layout.
      - not run
    * - coverage
      - all runs together reach 90% of lines and of branches
-     - passed: 98.1% of lines and 96.8% of branches
+     - passed: 98.4% of lines and 97.0% of branches
    * - mutants
      - 26 of 30 mutants over all modules and 14 of 20 in control logic make
        some run fail or hang, and every run passes without one
@@ -288,10 +288,11 @@ project's own scripts the rest. Layout run 2 is the current layout.
        modules, three need a TS_SCALED distance that a window of depth 2
        never reaches (k of 12 in the TS sizing, a 3-octet TS field, and
        quotient bit 29 of the divider), and one changes TS_SCALED only while
-       TS_STRIDE is 0, where every way to a new stride divides again except
-       the known miss of section 2. The control survivor inverts the tag
-       match of a seed merged into the row in D4, and no run yet brings
-       another context's seed to the queue head while a waiting row is in D4.
+       TS_STRIDE is 0, where every way to a new stride divides again. The
+       control survivor inverts the tag match of a seed merged into the row
+       held in D4. The errors run brings another context's seed to the queue
+       head while a waiting row is in D4, moving or behind a ``dcp_out``
+       stall, and still does not catch it.
    * - scan shift simulation
      - each of the 16 chains, on the stitched netlist at 10 ns with
        ``scan_en`` at 1, returns a walking one and an alternating pattern
