@@ -43,7 +43,7 @@ export DESIGN_TOP PLATFORM_DIR VT_FLAVOURS SDC_FUNC SDC_SHIFT THREADS RTL_FILES 
 export BUILD_DIR := $(B)
 export SYNTH_DIR := $(B)/synth
 
-.PHONY: eco eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share all synth floorplan place cts route finish views ci-flow signoff-early \
+.PHONY: macro-hold eco eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share all synth floorplan place cts route finish views ci-flow signoff-early \
         check-floorplan check-floorplan-bad check-constraints clock-report \
         equiv-synth equiv-placed scan-shift scan-shift-final scan-shift-bad model vectors clean FORCE
 
@@ -161,6 +161,12 @@ $(B)/views/$(DESIGN_TOP).%.lib: $(B)/6_final.odb
 clock-report: $(B)/6_final.odb
 	$(call logged,STAGE_IN=$< SPEF=$(B)/6_final.spef $(call pnr_run,flow/clock_report.tcl),clock_report)
 	@cat $(B)/reports/clock_ports.txt
+
+# Clock lead and hold slack at the SRAM inputs, one corner a session
+macro-hold: $(B)/6_final.odb
+	$(call logged,VIEW_CORNER=SS STAGE_IN=$< SPEF=$(B)/6_final.spef $(call pnr_run,flow/macro_hold.tcl),macro_hold_ss)
+	$(call logged,VIEW_CORNER=FF STAGE_IN=$< SPEF=$(B)/6_final.spef $(call pnr_run,flow/macro_hold.tcl),macro_hold_ff)
+	@tail -q -n 1 $(B)/reports/macro_hold_ss.txt $(B)/reports/macro_hold_ff.txt
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -348,7 +354,7 @@ congestion-picture: $(B)/4_cts.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 
-signoff: finish views clock-report picture congestion-picture
+signoff: finish views clock-report macro-hold picture congestion-picture
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
 	$(MAKE) scan-shift scan-shift-final xcheck xcheck-netlist vt-share
 
