@@ -239,7 +239,8 @@ decompressor, section 9.
        header of the context acts on it.
    * - INVALIDATE with compressor headers of that context in flight
      - A header that has already read its context leaves as classified but
-       writes no row and forwards nothing. Every later header of the context,
+       writes no row. Its update still reaches the younger headers that read
+       the context before the invalidation. Every later header of the context,
        including one still in the ingress register, starts from an invalid
        context and is sent as IR.
    * - INVALIDATE with decompressor headers of that context in flight
