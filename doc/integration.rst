@@ -164,30 +164,39 @@ modem's grid must therefore keep its own drop, down to those crossings, under
 9 Hand-off views
 ================
 
-The views below are built for the base revision at 921.6 MHz (``make finish
-views``, in ``build/rohc_top/``) and for the ECO revision at 952.32 MHz
-(``make eco eco-views``, in ``build/rohc_top_eco/``). The two revisions share
-the outline, pins, macros, power grid and clock tree, so one LEF serves both.
+``make handoff`` gathers both revisions' views into ``build/handoff/``, with a
+manifest that gives each file's revision and the run and commit that made it.
+The base revision runs at 921.6 MHz and the ECO revision at 952.32 MHz. They
+share the outline, pins, macros, power grid and clock-tree topology, but each
+has its own abstract, netlist and timing models, since the ECO resizes and adds
+cells.
 
-==============  ===============================================================
-View            Contents
-==============  ===============================================================
-GDS             ``6_final.gds``: merged layout with the SRAM macros
-Database        ``6_final.odb`` and ``6_final.def``: routed database
-LEF             ``views/rohc_top.lef``: abstract with pins, blockages and the
-                M9 supply pins
-Liberty         ``views/rohc_top.{ss,tt,ff}.lib``: timing model at each
-                corner, each written in a session of its own corner
-Netlist         ``views/rohc_top.v``: routed Verilog netlist with the scan
-                chains stitched
-SPEF            ``views/rohc_top.{ss,tt,ff}.spef``: extracted parasitics
-SDC             ``constraints/rohc_top_func.sdc`` (with ``CORE_PERIOD_PS``
-                and ``AXI_PERIOD_PS`` set for the ECO revision) and
-                ``constraints/rohc_top_shift.sdc``
-==============  ===============================================================
+==============================  ===============================================
+File                            Contents
+==============================  ===============================================
+``rohc_top.REV.odb``, ``.def``  routed database
+``rohc_top.REV.gds``            merged layout with the SRAM macros
+``rohc_top.REV.v``              routed netlist without physical-only cells
+``rohc_top.REV.physical.v``     routed netlist with taps, fill and decap
+``rohc_top.REV.lef``            abstract: pins on their edges and layers,
+                                M1 to M8 blocked, M9 blocked beside the
+                                supply straps, which are the supply pins
+``rohc_top.REV.CORNER.lib``     timing model at SS, TT and FF, each written in
+                                a session of its own corner on extracted wires
+``rohc_top.REV.CORNER.spef``    extracted parasitics
+``rohc_top.REV.MODE.sdc``       constraints of the func and shift modes
+==============================  ===============================================
 
-The SRAM macro has a typical-corner view only, so its timing in these views
-is an estimate.
+REV is ``base`` or ``eco``. The extraction rules have one corner, so the three
+SPEF files of a revision are the same. ``make handoff-readback`` reads the
+views as the modem top would (the LEF and Liberty of the block in a small top)
+and fails where a port's figure in the model strays from the routed block's by
+more than the 10 ps hold uncertainty.
+
+The top must propagate its clocks, because the models carry the block's
+insertion delay, and must apply its own 5% OCV derate to the models'
+clock-to-output arcs, whose checks already hold the derate. The SRAM macro has
+a typical-corner view only, so paths through it are estimates.
 
 10 Layout figures
 =================
