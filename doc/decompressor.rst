@@ -385,10 +385,21 @@ The RTL passes every decompressor case of ``tests/cases`` (dcp_errors, long_ir,
 o_mode, static_change, ts_seed, u_ipv4, u_ipv6) bit for bit in a scratch
 testbench, with random source gaps and sink stalls, together with three
 streams of its own: contexts interleaved, the design cases, and IR repetitions
-and refreshes followed at once by scaled headers. With the source always valid
-and the sink always ready every case takes exactly 2 cycles per header, except
-the streams that hold a scaled header for a seed (section 7): dcp_errors with
-2.045 and the design cases with 2.25. The worst latency seen is 11 cycles.
+and refreshes followed at once by scaled headers. The bench's rate run, with
+the source always valid and the sink always ready, measures the figures
+below. Every case takes exactly 2 cycles per header except the streams that
+hold a scaled header for a seed (section 7).
+
+========================  ====================  ==========================
+Stream                    Cycles per header     Note
+========================  ====================  ==========================
+dcp_errors                2.045                 88 headers
+design cases              2.426                 61 headers
+other cases               2.000
+========================  ====================  ==========================
+
+The latest first output over the run's 748 decompressor headers comes 21
+cycles after acceptance, against the limit of 12.
 
 The results of the synthesis of section 3 are listed below.
 

@@ -20,11 +20,11 @@ returns the rebuilt header. The payload never passes through the block.
 Each direction accepts one header every 2 core cycles, back-to-back headers on
 one context included. The compressor returns its first output beat 10 cycles
 after acceptance and the decompressor 7 cycles after it. A decompressor header
-that waits for a timestamp seed was seen to leave up to 11 cycles after
-acceptance, and the pipeline model finds 14, over the limit of 12
-(section 6.6). The block is one flat level in ASAP7 with a window depth
-(``WINDOW_DEPTH``) of 2 and 10 SRAM macros. It is laid out at 921.6 MHz, and
-a timing ECO on the routed database is to bring it to 952.32 MHz
+that waits for a timestamp seed was seen to leave up to 21 cycles after
+acceptance in the bench's rate run, and the pipeline model finds 14, over the
+limit of 12 (section 6.6). The block is one flat level in ASAP7 with a window
+depth (``WINDOW_DEPTH``) of 2 and 10 SRAM macros. It is laid out at 921.6 MHz,
+and a timing ECO on the routed database is to bring it to 952.32 MHz
 (section 13).
 
 The ports, sideband fields, feedback word and registers are given in the
@@ -231,18 +231,19 @@ the limit of 12 cycles.
 Direction      Stages      Nominal  Worst                                      Limit
 =============  ==========  =======  =========================================  =====
 compressor     C0 to C12   10       10                                         12
-decompressor   D0 to D9    7        11 seen in simulation, 14 in the model     12
+decompressor   D0 to D9    7        21 in the bench, 14 in the model           12
 =============  ==========  =======  =========================================  =====
 
 The nominal figures and the rate come from the bench's workload run, which
 prints 2.000 cycles per header and latencies of 10 and 7 cycles. The
 decompressor takes exactly 2 cycles per header on every test case, except on
 streams in which a header that needs a real division is followed within two
-headers of its context by a scaled header. The dcp_errors case then takes
-2.045 cycles per header and a stream of the design cases 2.25, and the worst
-latency seen is 11 cycles (ROHC engine: decompressor, section 12). The decompressor's pipeline model finds a first
-output 14 cycles after acceptance, which is over the limit and stands as a
-miss (section 14).
+headers of its context by a scaled header. The bench's rate run then
+measures 2.045 cycles per header on the dcp_errors case and 2.426 on its
+stream of the design cases, and a latest first output 21 cycles after
+acceptance (ROHC engine: decompressor, section 12). The decompressor's
+pipeline model finds a first output 14 cycles after acceptance, which is over
+the limit and stands as a miss (section 14).
 
 7 Memories
 ==========
