@@ -10,10 +10,6 @@
 
 set block [ord::get_db_block]
 
-source [file join [file dirname [info script]] scan_procs.tcl]
-
-set synchronizers [first_stages {rst_n aresetn}]
-
 # ----------------------------------------------------------------------------
 # Chains as stitched
 # ----------------------------------------------------------------------------
@@ -87,18 +83,20 @@ for {set index 0} {$index < $::scan_chains_core + $::scan_chains_axi} {incr inde
 # ----------------------------------------------------------------------------
 
 # Leaf groups keep the order in which the stitched chain first meets them,
-# and the flops within a group keep theirs.
+# and the flops within a group keep theirs. The last flop stays last: the
+# path to scan_out can leave from a gate of its functional fan-out, which
+# must keep its input.
 proc leaf_order {flops} {
   set groups [dict create]
-  foreach inst $flops {
+  foreach inst [lrange $flops 0 end-1] {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set order {}
   dict for {leaf members} $groups { set order [concat $order $members] }
-  if {[[lindex $order end] getName] in $::synchronizers} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-  }
-  return [list $order [dict size $groups]]
+  lappend order [lindex $flops end]
+  set leaf_nets {}
+  foreach inst $flops { lappend leaf_nets [[[$inst findITerm CLK] getNet] getName] }
+  return [list $order [llength [lsort -unique $leaf_nets]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -132,9 +130,6 @@ foreach chain $chains {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  lappend loose [[$tail getNet] getName]
-  $tail disconnect
-  $tail connect $net
   puts "scan: chain $index, [llength $order] flops on $leaves leaves"
 }
 puts "scan: neighbours on different leaves $before -> $after"
