@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] stack_cuts.tcl]
 
 set fillers {}
 foreach flavour $flavours {

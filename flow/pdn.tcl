@@ -51,11 +51,13 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # The design rules want 30 nm corner to corner between V1 cuts without an M2
-# end cap, and the technology LEF gives the router 18 nm. A V1 blockage that
-# reaches 12 nm past each cut of a stack keeps the router's V1 cuts clear.
+# end cap, and the technology LEF gives the router 18 nm. The router keeps its
+# cuts outside a V1 blockage but not 18 nm from it (one landed 15 nm from a
+# blockage that reached 12 nm), so the blockage reaches the full 30 nm past
+# each cut of a stack.
 set block [ord::get_db_block]
 set cut_layer [[[ord::get_db] getTech] findLayer V1]
-set reach [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
+set reach [expr {round(0.030 * [$block getDbUnitsPerMicron])}]
 set keepouts 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
