@@ -434,22 +434,25 @@ the wire and input buffer from an east pin to its ingress register.
 9.4 Results
 -----------
 
-The worst slacks of run 2 through the flow are listed below, from the flow's
-own reports with OCV derates and uncertainty. The placed figures are before
-timing repair.
+The worst slacks of run 13 through the flow are listed below, from the
+flow's own reports with OCV derates and uncertainty. The placed figures are
+before timing repair, and the tree's figures before its repair.
 
 =================================  ============  ===========  ===========
 Step                               SS setup      SS hold      FF hold
 =================================  ============  ===========  ===========
-placed                             +6.6 ps       -4.6 ps      -9.3 ps
-after clock tree and repair        +33.5 ps      +27.6 ps     +9.8 ps
-after global route                 +29.4 ps      -2.3 ps      -17.3 ps
-final, extracted parasitics        +44.9 ps      +22.0 ps     +2.8 ps
+placed                             -18.2 ps      -5.0 ps      -9.6 ps
+clock tree, before repair          -40.9 ps      -59.2 ps     -49.7 ps
+after clock tree and repair        +32.9 ps      +27.6 ps     +10.0 ps
+after global route                 +26.4 ps      -1.0 ps      -10.5 ps
+routed and repaired                +34.5 ps      +28.5 ps     +8.4 ps
+final, extracted parasitics        +34.4 ps      +30.9 ps     +12.1 ps
 =================================  ============  ===========  ===========
 
 Every setup and hold check of the functional mode therefore passes at
-1085.069 ps. The final setup slack leaves about 10 ps (44.9 - 35.0) for the
-ECO clock before any ECO (estimate).
+1085.069 ps in the flow. The sign-off command's own figures are in the run
+records. The ECO clock of 1050.069 ps takes 35 ps from every path, so the
+base leaves its worst path at about zero for the ECO (section 13).
 
 10 Clock tree
 =============
@@ -458,26 +461,71 @@ The tree builder makes the whole tree of ``clk`` from its pin at the west edge
 with SLVT buffers (BUFx4 to BUFx16f, BUFx16f at the root), a skew target of
 40 ps, and a rule of double width and spacing on the root and trunk nets.
 Insertion is capped at 350 ps and skew at the port registers of ``cmp``,
-``dcp``, ``fb`` and ``axi`` at 80 ps. The project's own script measures both
-at the port registers, since sign-off counts all registers. The results are
-listed below.
+``dcp``, ``fb`` and ``axi`` at 80 ps. The project's own script
+(``make clock-report``) measures both at the port registers, since sign-off
+counts all registers. The results are listed below.
 
 ==============================  ==========  ========  ====================================
 Tree                            Insertion   Skew      Source
 ==============================  ==========  ========  ====================================
 ``clk``, LVT buffers, SS        416 ps      --        run 1, over the cap
-``clk``, SLVT buffers, SS       295.4 ps    27.8 ps   run 2, 3,046 port registers
-``clk``, SLVT buffers, FF       195.4 ps    17.8 ps   run 2
-``aclk``, SS                    161.2 ps    1.3 ps    run 2, 103 port registers
+``clk``, SLVT buffers, SS       323.1 ps    35.6 ps   run 13, 3,046 port registers
+``clk``, SLVT buffers, FF       211.5 ps    27.2 ps   run 13
+``aclk``, SS                    185.2 ps    2.8 ps    run 13, 103 port registers
+``aclk``, FF                    120.9 ps    1.7 ps    run 13
 ==============================  ==========  ========  ====================================
 
 The clock pins of the ten macros are taken off before the tree is built. Each
 macro then gets its own buffer at its channel mouth, fed from the ungated
 point of the tree whose arrival best meets a target 50 ps ahead of the
-registers that feed the macro. The macros of run 2 are clocked about 30 ps
-ahead of those registers. About 10,000 hold buffers were inserted over the
-whole block in run 2, 5,925 after the clock tree and 4,022 after global
-route.
+registers that feed the macro. The lead as built and the worst hold slack at
+each macro's 138 inputs are listed below, from ``make macro-hold`` on run 13
+(extracted parasitics, one corner a session). The lead is the mean arrival
+at the feeding registers less the macro's clock arrival.
+
+=====================  ==============  ==============  ==============  ==============
+Macro                  Lead, SS        Lead, FF        Hold, SS        Hold, FF
+=====================  ==============  ==============  ==============  ==============
+``u_cmp.u_dyn0``       63.1 ps         41.3 ps         +111.8 ps       +37.4 ps
+``u_cmp.u_dyn1``       63.4 ps         41.4 ps         +148.3 ps       +48.0 ps
+``u_cmp.u_static0``    73.8 ps         49.3 ps         +141.1 ps       +50.6 ps
+``u_cmp.u_static1``    58.2 ps         38.5 ps         +124.7 ps       +37.0 ps
+``u_cmp.u_static2``    59.9 ps         42.8 ps         +136.1 ps       +50.9 ps
+``u_dcp.u_dyn0``       47.8 ps         32.6 ps         +103.2 ps       +24.8 ps
+``u_dcp.u_dyn1``       48.7 ps         33.6 ps         +89.4 ps        +22.3 ps
+``u_dcp.u_static0``    78.7 ps         51.1 ps         +123.2 ps       +37.8 ps
+``u_dcp.u_static1``    57.1 ps         37.3 ps         +109.4 ps       +31.4 ps
+``u_dcp.u_static2``    56.7 ps         37.4 ps         +116.6 ps       +35.5 ps
+=====================  ==============  ==============  ==============  ==============
+
+The lead shrinks with the tree's delays at FF, to 32.6 ps at the least
+against the planned 50 ps. It is enough: every macro input meets hold at FF
+by 22.3 ps or more beyond the 10 ps of uncertainty, and hold repair placed
+13 buffers on macro inputs in all. A longer lead would only take time from
+the register to macro paths.
+
+Hold is repaired at FF with a target of 10 ps above the 10 ps hold
+uncertainty. The margin covers what routing takes back: in run 13, FF hold
+fell from +10.0 ps after the tree's repair to -10.5 ps at global route, and
+the repairs after global and detailed routing brought it back to +12.1 ps on
+the extracted wires. The hold buffers of each step are listed below.
+
+=====================================  ==========  ==========
+Step                                   Run 10      Run 13
+=====================================  ==========  ==========
+after the tree and its repair          --          2,025
+after global route and its repair      --          6,428
+final (FF pass on the routed block)    11,242      6,428
+of all standard cells                  7.6%        4.5%
+=====================================  ==========  ==========
+
+Run 10's scan chains were stitched before the tree, so chain neighbours often
+hung on different leaves, with a mean skew of -26 ps at FF against -10 ps for
+neighbours on one leaf. Run 13 orders each chain by clock leaf once the tree
+is built (section 12), and hold buffers whose loads are scan inputs fell to
+786 of the 6,428. Most of the rest feed the data inputs of pipeline
+registers, among them 2,052 chains behind a single inverter and 1,162 behind
+an AO32 gate, where launch and capture hang on different clock gates.
 
 Clock gates (ICGx1 with SE tied to ``scan_en``) are coarse: pipeline stage
 banks, the divider stages, the second egress entry, the pending-feedback table
@@ -495,6 +543,18 @@ M7 carry signals alone. Over each macro, M5 straps (0.12 um at a pitch of
 join them to M9. M8 stays over the macros, because an M8 strap over the logic
 lies along the rails and cuts the via stacks of every rail under it. The
 block's supply pins are its M9 straps, where the modem top connects.
+
+The technology LEF lets V6 cuts stand 34 nm apart, against 45 nm in the
+design rules, so every cut layer of a stack takes a pitch of 0.114 um. The
+M5 to M8 stacks over the macros are six rows tall, which keeps their M6 pads
+under the 640 nm width limit. The router sees V1 spacing as 18 nm, while the
+rules want 30 nm corner to corner, so a V1 blockage reaches 30 nm past each
+stack cut. Some cells, the scan flip-flops among them, hold V1 shapes of their
+own beside the rails, which neither the placer nor the router relates to the
+stacks. Once placement is final, a stack V1 cut within 30 nm of such a shape
+is taken out and the other cut of its pair stays (``flow/stack_cuts.tcl``).
+In run 13 this reduced 967 of the 27,655 pairs to one cut and took out both
+cuts of 12 pairs.
 
 The static IR limit of 2% per rail covers the block and the modem top, because
 the drops add. The analysis feeds the block where the top's supply straps are
@@ -524,17 +584,26 @@ drop down to the crossings.
 
 Full scan replaces every flip-flop by SDFH after the floorplan, the two
 flip-flops of each reset synchronizer included. Sixteen chains are stitched by
-location after global placement, as listed below from the scan shift check of
-run 1. Each chain runs through its strip of the die in bands two rows high,
-and within a band the flip-flops of one clock gate follow each other, which
-halved the hold buffers on shift paths (run 9). No chain mixes clocks, and no chain ends on the first stage of a
-synchronizer. SDFHx1 has only an inverted output, so every chain inverts at
-each stage, and the shift check expects that.
+location after global placement. Each chain runs through its strip of the die
+in bands two rows high, and within a band the flip-flops of one clock gate
+follow each other. Once the clock tree is built, each chain keeps its
+flip-flops and is ordered again: its flip-flops are grouped by the leaf net of
+the tree that clocks them, and the groups follow each other in the order of
+their first flip-flop in the chain. The last flip-flop stays last, since the
+path to ``scan_out`` can leave it through a gate of its functional fan-out.
+In run 13 this cut the chain neighbours on different leaves from 10,827 to
+1,182 and the hold buffers on shift paths to 786 (section 10). No chain mixes
+clocks, and no chain ends on the first stage of a synchronizer. SDFHx1 has
+only an inverted output, so every chain inverts at each stage, and the shift
+check expects that. The check (``make scan-shift-final``) flushes every chain
+of the routed netlist.
+
+The chains are listed below, from the scan stitching of run 13.
 
 =======  =====  ==================  ===========================
 Chains   Clock  Flip-flops each     Shift at 10 ns
 =======  =====  ==================  ===========================
-0..14    clk    1,616               16.2 us a load
+0..14    clk    1,616 or 1,617      16.2 us a load
 15       aclk   120                 1.2 us a load
 =======  =====  ==================  ===========================
 
@@ -677,13 +746,14 @@ dividers            at most 4 cycles              8 stages (compressor),        
 stages and writes   C0 to C9 with write-back in   C0 to C12, writes in C6 and   Every write is an odd number of advances after the
                     C5, D0 to D7 with write-back  C12, D0 to D9, writes in D7   read, so reads and writes use different slot
                     in D5                         and D9                        phases (design review, case 5).
-latency             10 and 8 cycles               10 and 7 cycles, 11 worst     Section 6.6.
+latency             10 and 8 cycles               10 and 7 cycles, 21 worst     Section 6.6.
                                                   seen, 14 in the model
-clock tree          BUFx12 tree, about 300 ps     SLVT buffers, 295 ps          LVT buffers gave 416 ps in run 1, over the cap of
+clock tree          BUFx12 tree, about 300 ps     SLVT buffers, 323 ps (run 13) LVT buffers gave 416 ps in run 1, over the cap of
                     (estimate)                                                  350 ps.
-macro clock lead    50 ps                         about 30 ps                   The tap is the point of the tree whose arrival
-                                                                                fits best, weighed against its distance from the
-                                                                                macro (section 10).
+macro clock lead    50 ps                         32.6 to 51.1 ps at FF, 47.8   The tap is the point of the tree whose arrival
+                                                  to 78.7 ps at SS (run 13)     fits best, weighed against its distance from the
+                                                                                macro. Every macro input meets hold at FF by
+                                                                                22.3 ps or more (section 10).
 power grid          M8 and M9 mesh, 21.6 um       M9 straps at 6 um, M8 over    An M8 strap over the logic cuts the rails'
                                                   the macros only               via stacks (section 11).
 ==================  ============================  ============================  ==================================================
