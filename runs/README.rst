@@ -30,6 +30,9 @@ Run    Stage reached   Depth   WNS (ps)    TNS (ps)    Hold      Overflow  DRC  
 8      GDS             2       +45.3       0           +17.1     11        0      19,547
 9      GDS             2       +26.3       0           +10.8     21        0      19,583
 10     GDS             2       +23.2       0           +8.3      21        0      19,583
+11     GDS             2       +36.8       0           +12.0     --        0      --
+12     GDS             2       +34.8       0           +12.3     --        0      --
+13     GDS             2       +34.4       0           +12.1     18        0      19,638
 E1     GDS (ECO)       2       +19.4       0           +10.1     --        0      --
 =====  ==============  ======  ==========  ==========  ========  ========  =====  ============
 
@@ -52,3 +55,5 @@ records.
   on its ECO
 * eco1.rst: the ECO round to 952.32 MHz on run 10
 * handoff1.rst: both revisions' hand-off views, read back in a modem-side top
+* run11_13.rst: cut rules of the grid, scan chains ordered by clock leaf, and
+  stack cuts taken out beside the cells' own V1
