@@ -40,14 +40,10 @@ set site_width  0.054
 set row_height  0.270
 set margin      $::floorplan_margin
 
-# The die is 3:2 and the core lies a margin inside it: with h the core's
-# height, (a (h + 2m) - 2m) h is the core area, a quadratic in h.
-set aspect      $::floorplan_aspect
-set core_target [expr {($cell_area + $macro_area) / $::floorplan_utilization}]
-set b           [expr {2 * $margin * ($aspect - 1)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+# The outline was frozen at RTL freeze, when the core held the scan netlist
+# and the macros at 52% (specification, section 8.1). Later netlists keep it.
+set core_width  $::core_width
+set core_height $::core_height
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {$core_width + 2 * $margin}]
 

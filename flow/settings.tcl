@@ -9,6 +9,8 @@
 set ::floorplan_utilization   0.52
 set ::floorplan_aspect        1.5
 set ::floorplan_margin        2.16
+set ::core_width              308.34
+set ::core_height             204.12
 set ::macro_master            fakeram_256x128
 set ::macro_channel           8.0
 set ::macro_back_gap          0.072
