@@ -275,8 +275,10 @@ has 10 to 13 macros for depths 2 to 8.
 8.1 Outline
 -----------
 
-The outline is derived from the synthesized cell area and the macros at 52%
-utilization of a 3:2 die whose core lies 2.16 um inside it. With h the core
+The outline was derived from the synthesized cell area and the macros at 52%
+utilization of a 3:2 die whose core lies 2.16 um inside it, and it is frozen
+from the RTL freeze on (``flow/settings.tcl``). A later netlist keeps the
+outline and reaches its own utilization in it. With h the core
 height and m the inset, the core area is (1.5 (h + 2m) - 2m) h. The floorplan
 counts every flip-flop as its scan twin, which replaces it before placement.
 The derivation is listed below.

@@ -46,7 +46,7 @@ max = 1.050069
 
 [[goal]]                         # at most 5% of the base's standard cells touched
 figure = "eco_touched_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 143654.0"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 143487.0"
 max = 0.05
 
 # ------------------------------------------------------------------------------
