@@ -296,7 +296,7 @@ core height                                 204.12 um     756 rows of 0.270 um
 core width                                  308.34 um     5,710 sites of 0.054 um
 die                                         312.66 x      core + 2 x 2.16 um, 3:2
                                             208.44 um
-utilization at the floorplan                52.0%         run 2
+utilization at the floorplan                52.0%         run 2; 52.2% in run 14
 utilization after global route              56.3%         run 2, repair buffers included
 ==========================================  ============  =====================================
 
@@ -436,25 +436,27 @@ the wire and input buffer from an east pin to its ingress register.
 9.4 Results
 -----------
 
-The worst slacks of run 13 through the flow are listed below, from the
+The worst slacks of run 14 through the flow are listed below, from the
 flow's own reports with OCV derates and uncertainty. The placed figures are
 before timing repair, and the tree's figures before its repair.
 
 =================================  ============  ===========  ===========
 Step                               SS setup      SS hold      FF hold
 =================================  ============  ===========  ===========
-placed                             -18.2 ps      -5.0 ps      -9.6 ps
-clock tree, before repair          -40.9 ps      -59.2 ps     -49.7 ps
-after clock tree and repair        +32.9 ps      +27.6 ps     +10.0 ps
-after global route                 +26.4 ps      -1.0 ps      -10.5 ps
-routed and repaired                +34.5 ps      +28.5 ps     +8.4 ps
-final, extracted parasitics        +34.4 ps      +30.9 ps     +12.1 ps
+placed                             -49.6 ps      +0.5 ps      -5.9 ps
+clock tree, before repair          -76.6 ps      -64.6 ps     -43.3 ps
+after clock tree and repair        +9.6 ps       +30.4 ps     +10.0 ps
+after global route                 +16.8 ps      +7.8 ps      -6.1 ps
+routed and repaired                +25.5 ps      +26.4 ps     +5.7 ps
+final, extracted parasitics        +25.5 ps      +32.1 ps     +11.8 ps
 =================================  ============  ===========  ===========
 
 Every setup and hold check of the functional mode therefore passes at
-1085.069 ps in the flow. The sign-off command's own figures are in the run
-records. The ECO clock of 1050.069 ps takes 35 ps from every path, so the
-base leaves its worst path at about zero for the ECO (section 13).
+1085.069 ps in the flow. The routed FF figure is from a session with both
+corners loaded, and the final one from FF alone. The sign-off command's own
+figures are in the run records. The ECO clock of 1050.069 ps takes 35 ps from
+every path, so the base's worst paths miss it by about 10 ps before the ECO
+(section 13).
 
 10 Clock tree
 =============
@@ -471,62 +473,64 @@ counts all registers. The results are listed below.
 Tree                            Insertion   Skew      Source
 ==============================  ==========  ========  ====================================
 ``clk``, LVT buffers, SS        416 ps      --        run 1, over the cap
-``clk``, SLVT buffers, SS       323.1 ps    35.6 ps   run 13, 3,046 port registers
-``clk``, SLVT buffers, FF       211.5 ps    27.2 ps   run 13
-``aclk``, SS                    185.2 ps    2.8 ps    run 13, 103 port registers
-``aclk``, FF                    120.9 ps    1.7 ps    run 13
+``clk``, SLVT buffers, SS       301.8 ps    27.1 ps   run 14, 3,046 port registers
+``clk``, SLVT buffers, FF       197.7 ps    18.3 ps   run 14
+``aclk``, SS                    172.2 ps    0.9 ps    run 14, 103 port registers
+``aclk``, FF                    113.2 ps    1.1 ps    run 14
 ==============================  ==========  ========  ====================================
 
 The clock pins of the ten macros are taken off before the tree is built. Each
 macro then gets its own buffer at its channel mouth, fed from the ungated
 point of the tree whose arrival best meets a target 50 ps ahead of the
 registers that feed the macro. The lead as built and the worst hold slack at
-each macro's 138 inputs are listed below, from ``make macro-hold`` on run 13
+each macro's 138 inputs are listed below, from ``make macro-hold`` on run 14
 (extracted parasitics, one corner a session). The lead is the mean arrival
 at the feeding registers less the macro's clock arrival.
 
 =====================  ==============  ==============  ==============  ==============
 Macro                  Lead, SS        Lead, FF        Hold, SS        Hold, FF
 =====================  ==============  ==============  ==============  ==============
-``u_cmp.u_dyn0``       63.1 ps         41.3 ps         +111.8 ps       +37.4 ps
-``u_cmp.u_dyn1``       63.4 ps         41.4 ps         +148.3 ps       +48.0 ps
-``u_cmp.u_static0``    73.8 ps         49.3 ps         +141.1 ps       +50.6 ps
-``u_cmp.u_static1``    58.2 ps         38.5 ps         +124.7 ps       +37.0 ps
-``u_cmp.u_static2``    59.9 ps         42.8 ps         +136.1 ps       +50.9 ps
-``u_dcp.u_dyn0``       47.8 ps         32.6 ps         +103.2 ps       +24.8 ps
-``u_dcp.u_dyn1``       48.7 ps         33.6 ps         +89.4 ps        +22.3 ps
-``u_dcp.u_static0``    78.7 ps         51.1 ps         +123.2 ps       +37.8 ps
-``u_dcp.u_static1``    57.1 ps         37.3 ps         +109.4 ps       +31.4 ps
-``u_dcp.u_static2``    56.7 ps         37.4 ps         +116.6 ps       +35.5 ps
+``u_cmp.u_dyn0``       50.4 ps         35.8 ps         +99.9 ps        +31.3 ps
+``u_cmp.u_dyn1``       41.7 ps         27.6 ps         +125.8 ps       +33.6 ps
+``u_cmp.u_static0``    54.6 ps         37.7 ps         +116.8 ps       +30.9 ps
+``u_cmp.u_static1``    55.1 ps         38.2 ps         +128.0 ps       +41.2 ps
+``u_cmp.u_static2``    61.4 ps         47.1 ps         +126.8 ps       +43.6 ps
+``u_dcp.u_dyn0``       44.1 ps         29.0 ps         +99.6 ps        +22.0 ps
+``u_dcp.u_dyn1``       44.0 ps         29.3 ps         +90.5 ps        +21.5 ps
+``u_dcp.u_static0``    35.0 ps         19.2 ps         +110.2 ps       +21.5 ps
+``u_dcp.u_static1``    33.5 ps         17.8 ps         +110.7 ps       +22.0 ps
+``u_dcp.u_static2``    34.3 ps         18.8 ps         +112.4 ps       +21.8 ps
 =====================  ==============  ==============  ==============  ==============
 
-The lead shrinks with the tree's delays at FF, to 32.6 ps at the least
-against the planned 50 ps. It is enough: every macro input meets hold at FF
-by 22.3 ps or more beyond the 10 ps of uncertainty, and hold repair placed
-13 buffers on macro inputs in all. A longer lead would only take time from
-the register to macro paths.
+The lead shrinks with the tree's delays at FF, and it varies from layout to
+layout with the taps that the tree offers: 32.6 to 51.1 ps at FF in run 13,
+and 17.8 to 47.1 ps in run 14, against the planned 50 ps. It is enough,
+because hold repair makes up the rest on the macro inputs: in run 14 every
+macro input meets hold at FF by 21.5 ps or more beyond the 10 ps of
+uncertainty, with 131 hold buffers on macro inputs in all (13 in run 13). A
+longer lead would only take time from the register to macro paths.
 
 Hold is repaired at FF with a target of 10 ps above the 10 ps hold
-uncertainty. The margin covers what routing takes back: in run 13, FF hold
-fell from +10.0 ps after the tree's repair to -10.5 ps at global route, and
-the repairs after global and detailed routing brought it back to +12.1 ps on
+uncertainty. The margin covers what routing takes back: in run 14, FF hold
+fell from +10.0 ps after the tree's repair to -6.1 ps at global route, and
+the repairs after global and detailed routing brought it back to +11.8 ps on
 the extracted wires. The hold buffers of each step are listed below.
 
 =====================================  ==========  ==========
-Step                                   Run 10      Run 13
+Step                                   Run 10      Run 14
 =====================================  ==========  ==========
-after the tree and its repair          --          2,025
-after global route and its repair      --          6,428
-final (FF pass on the routed block)    11,242      6,428
-of all standard cells                  7.6%        4.5%
+after the tree and its repair          --          1,802
+after global route and its repair      --          6,249
+final (FF pass on the routed block)    11,242      6,249
+of all standard cells                  7.6%        4.4%
 =====================================  ==========  ==========
 
 Run 10's scan chains were stitched before the tree, so chain neighbours often
 hung on different leaves, with a mean skew of -26 ps at FF against -10 ps for
-neighbours on one leaf. Run 13 orders each chain by clock leaf once the tree
+neighbours on one leaf. Run 14 orders each chain by clock leaf once the tree
 is built (section 12), and hold buffers whose loads are scan inputs fell to
-786 of the 6,428. Most of the rest feed the data inputs of pipeline
-registers, among them 2,052 chains behind a single inverter and 1,162 behind
+780 of the 6,249. Most of the rest feed the data inputs of pipeline
+registers, among them 2,580 chains behind a single inverter and 1,130 behind
 an AO32 gate, where launch and capture hang on different clock gates.
 
 Clock gates (ICGx1 with SE tied to ``scan_en``) are coarse: pipeline stage
@@ -555,8 +559,8 @@ stack cut. Some cells, the scan flip-flops among them, hold V1 shapes of their
 own beside the rails, which neither the placer nor the router relates to the
 stacks. Once placement is final, a stack V1 cut within 30 nm of such a shape
 is taken out and the other cut of its pair stays (``flow/stack_cuts.tcl``).
-In run 13 this reduced 967 of the 27,655 pairs to one cut and took out both
-cuts of 12 pairs.
+In run 14 this reduced 958 of the 27,655 pairs to one cut and took out both
+cuts of 17 pairs.
 
 The static IR limit of 2% per rail covers the block and the modem top, because
 the drops add. The analysis feeds the block where the top's supply straps are
@@ -593,14 +597,14 @@ flip-flops and is ordered again: its flip-flops are grouped by the leaf net of
 the tree that clocks them, and the groups follow each other in the order of
 their first flip-flop in the chain. The last flip-flop stays last, since the
 path to ``scan_out`` can leave it through a gate of its functional fan-out.
-In run 13 this cut the chain neighbours on different leaves from 10,827 to
-1,182 and the hold buffers on shift paths to 786 (section 10). No chain mixes
+In run 14 this cut the chain neighbours on different leaves from 10,798 to
+1,196 and the hold buffers on shift paths to 780 (section 10). No chain mixes
 clocks, and no chain ends on the first stage of a synchronizer. SDFHx1 has
 only an inverted output, so every chain inverts at each stage, and the shift
 check expects that. The check (``make scan-shift-final``) flushes every chain
 of the routed netlist.
 
-The chains are listed below, from the scan stitching of run 13.
+The chains are listed below, from the scan stitching of run 14.
 
 =======  =====  ==================  ===========================
 Chains   Clock  Flip-flops each     Shift at 10 ns
@@ -633,19 +637,21 @@ swaps (SLVT is allowed for data cells here), and repairs only the hold ends
 that miss 10 ps at FF. The unchanged cells are locked while the new and
 resized ones are legalized, and the nets of every changed cell are routed
 again. The hold pass at FF alone and the finish stage of the base follow.
-Round 1 on run 10 gave the figures below.
+Round 1 on run 14, the base in the frozen outline (round E3 of the run
+records), gave the figures below.
 
 ==================================  ==============  ==============
 Figure (flow reports)               Base at ECO     After round 1
 ==================================  ==============  ==============
-SS setup, 1050.069 ps               -8.6 ps         +19.4 ps
-SS setup TNS                        -109.7 ps       0
-FF hold, FF alone                   +8.3 ps         +10.1 ps
-cells resized                       --              36
-cells swapped to another Vt         --              141
-hold buffers added                  --              4
-share of the 148,740 base cells     --              0.12%
-router violations                   --              0
+SS setup, 1050.069 ps               -9.5 ps         +20.0 ps
+SS setup TNS                        -85.2 ps        0
+FF hold, FF alone                   +11.8 ps        +10.2 ps
+cells resized                       --              69
+cells swapped to another Vt         --              203
+hold buffers added                  --              7
+share of the 143,487 base cells     --              0.19%
+SLVT share                          1.77%           1.92%
+router violations                   0               0
 ==================================  ==============  ==============
 
 One round was enough. The ECO's sign-off configuration includes the locked
@@ -750,12 +756,13 @@ stages and writes   C0 to C9 with write-back in   C0 to C12, writes in C6 and   
                     in D5                         and D9                        phases (design review, case 5).
 latency             10 and 8 cycles               10 and 7 cycles, 21 worst     Section 6.6.
                                                   seen, 14 in the model
-clock tree          BUFx12 tree, about 300 ps     SLVT buffers, 323 ps (run 13) LVT buffers gave 416 ps in run 1, over the cap of
+clock tree          BUFx12 tree, about 300 ps     SLVT buffers, 302 ps (run 14) LVT buffers gave 416 ps in run 1, over the cap of
                     (estimate)                                                  350 ps.
-macro clock lead    50 ps                         32.6 to 51.1 ps at FF, 47.8   The tap is the point of the tree whose arrival
-                                                  to 78.7 ps at SS (run 13)     fits best, weighed against its distance from the
-                                                                                macro. Every macro input meets hold at FF by
-                                                                                22.3 ps or more (section 10).
+macro clock lead    50 ps                         17.8 to 47.1 ps at FF, 33.5   The tap is the point of the tree whose arrival
+                                                  to 61.4 ps at SS (run 14)     fits best, weighed against its distance from the
+                                                                                macro. Hold repair makes up the rest: every
+                                                                                macro input meets hold at FF by 21.5 ps or more
+                                                                                (section 10).
 power grid          M8 and M9 mesh, 21.6 um       M9 straps at 6 um, M8 over    An M8 strap over the logic cuts the rails'
                                                   the macros only               via stacks (section 11).
 ==================  ============================  ============================  ==================================================

@@ -11,7 +11,7 @@ ROHC engine: run table
 
 Every layout run of ``rohc_top`` that decided something is listed below. The
 slacks are the flow's own reports at the slow corner (SS) with OCV and
-uncertainty, at 1085.069 ps (run E1 at 1050.069 ps), and the hold figure is
+uncertainty, at 1085.069 ps (the ECO rounds at 1050.069 ps), and the hold figure is
 the worse of SS and FF. Overflow is the number of global-route edges over the
 adjusted capacity (from run 7 on, all of them with free tracks left), and DRC
 is the router's count after detailed routing. Area is the standard-cell area
@@ -33,7 +33,10 @@ Run    Stage reached   Depth   WNS (ps)    TNS (ps)    Hold      Overflow  DRC  
 11     GDS             2       +36.8       0           +12.0     --        0      --
 12     GDS             2       +34.8       0           +12.3     --        0      --
 13     GDS             2       +34.4       0           +12.1     18        0      19,638
+14     GDS             2       +25.5       0           +11.8     11        0      19,629
 E1     GDS (ECO)       2       +19.4       0           +10.1     --        0      --
+E2     GDS (ECO)       2       +20.0       0           +10.8     --        0      --
+E3     GDS (ECO)       2       +20.0       0           +10.2     --        0      --
 =====  ==============  ======  ==========  ==========  ========  ========  =====  ============
 
 The records below give the cause and the decision of each run. Sign-off runs
@@ -54,6 +57,18 @@ records.
 * signoff3.rst: full sign-off runs on run 10 (base, from a clean checkout) and
   on its ECO
 * eco1.rst: the ECO round to 952.32 MHz on run 10
+* eco2.rst: the ECO rounds on runs 13 and 14 (E2, E3)
 * handoff1.rst: both revisions' hand-off views, read back in a modem-side top
-* run11_13.rst: cut rules of the grid, scan chains ordered by clock leaf, and
-  stack cuts taken out beside the cells' own V1
+* run11_14.rst: cut rules of the grid, scan chains ordered by clock leaf,
+  stack cuts taken out beside the cells' own V1, and the frozen outline
+
+3 Pictures
+==========
+
+The pictures are generated and committed with the runs that made them.
+``runN_layout.png`` comes from ``make picture`` (``scripts/layout_picture.py``
+on the final GDS: standard-cell area, macros, pins enlarged on their edges,
+the clock entry marked and the M9 straps faint; runs 2 to 9 show M6 and M7
+wires from an earlier version of the script), and ``runN_congestion.png``
+from ``make congestion-picture`` (``scripts/congestion_picture.tcl``, the
+global-route congestion map of the clock tree's database).

@@ -1,30 +1,34 @@
 .. ============================================================================
-.. run11_13.rst : grid cut rules, scan order by leaf, stack cuts
+.. run11_14.rst : grid cut rules, scan order, stack cuts, outline
 .. ============================================================================
 
-===================================================
-Runs 11 to 13: grid cut rules, scan order, V1 cuts
-===================================================
+=============================================================
+Runs 11 to 14: grid cut rules, scan order, V1 cuts, outline
+=============================================================
 
 Sign-off run 3 on run 10 failed drc alone, on four rules, and run 10 held
 11,242 hold buffers, about half of them on scan shift paths. Runs 11 to 13
-take the grid, the scan order and the V1 cuts in turn. Run 11 is built from
-the RTL of run 10, runs 12 and 13 from the RTL with the reset and TS_STRIDE
-fixes of the decompressor (123,330 cells after synthesis), at 8 threads.
+take the grid, the scan order and the V1 cuts in turn, and run 14 keeps the
+outline frozen at RTL freeze. Run 11 is built from the RTL of run 10, runs 12
+to 14 from the RTL with the reset and TS_STRIDE fixes of the decompressor
+(123,330 cells after synthesis), at 8 threads.
 
-======================================  ==========  ==========  ==========  ==========
-Figure (flow reports)                   Run 10      Run 11      Run 12      Run 13
-======================================  ==========  ==========  ==========  ==========
-stack cut pitch on every cut layer      tech LEF    0.114 um    0.114 um    0.114 um
-V1 blockage past each stack cut         --          12 nm       30 nm       30 nm
-scan chains ordered by leaf             no          yes         yes         yes, last
-                                                                            flop kept
-stack V1 cuts beside cell V1 removed    no          no          no          yes
-final SS setup                          +23.2 ps    +36.8 ps    +34.8 ps    +34.4 ps
-final FF hold                           +8.3 ps     +12.0 ps    +12.3 ps    +12.1 ps
-hold buffers in the final netlist       11,242      6,576       6,502       6,428
-router violations                       0           0           0           0
-======================================  ==========  ==========  ==========  ==========
+======================================  ========  ========  ========  ========  ========
+Figure (flow reports)                   Run 10    Run 11    Run 12    Run 13    Run 14
+======================================  ========  ========  ========  ========  ========
+stack cut pitch on every cut layer      LEF       0.114 um  0.114 um  0.114 um  0.114 um
+V1 blockage past each stack cut         --        12 nm     30 nm     30 nm     30 nm
+scan chains ordered by leaf             no        yes       yes       yes (1)   yes (1)
+stack V1 cuts beside cell V1 removed    no        no        no        yes       yes
+die (um)                                312.66 x  312.66 x  313.09 x  313.09 x  312.66 x
+                                        208.44    208.44    208.71    208.71    208.44
+final SS setup                          +23.2 ps  +36.8 ps  +34.8 ps  +34.4 ps  +25.5 ps
+final FF hold                           +8.3 ps   +12.0 ps  +12.3 ps  +12.1 ps  +11.8 ps
+hold buffers in the final netlist       11,242    6,576     6,502     6,428     6,249
+router violations                       0         0         0         0         0
+======================================  ========  ========  ========  ========  ========
+
+(1) The last flop of each chain stays last (section 2).
 
 1 Grid cut rules (run 11)
 =========================
@@ -100,20 +104,30 @@ The router reports each V1 blockage as a short with the stack cut inside it
 and leaves these out of its count (55,304, DRT-9916), with no violation
 counted.
 
-4 Run 13
-========
+4 Outline (run 14)
+==================
 
-Run 13 is the base that ``make signoff`` builds from a clean checkout. The
-flow's worst paths:
+The floorplan still derived the outline from the synthesized area, and the
+netlist of runs 12 and 13 grew the die to 313.092 x 208.710 um (65,345 um2),
+over the 65,171 um2 goal that the locked limits set on the outline frozen at
+RTL freeze. The full sign-off run on run 13 was stopped for this before its
+goals check. Run 14 takes the core of 308.34 x 204.12 um from the settings,
+which gives the 312.66 x 208.44 um die at 52.2% utilization:
 
 ::
 
-    6_final: ss setup WNS 34.4 ps TNS 0.0 ps, hold WNS 30.9 ps TNS 0.0 ps
-    6_final: ff setup WNS 277.9 ps TNS 0.0 ps, hold WNS 12.1 ps TNS 0.0 ps
+    floorplan: cells 18789.4 um2, macros 14044.8 um2, core 308.340 x 204.120 um,
+               die 312.660 x 208.440 um, utilization 52.2%
+    6_final: ss setup WNS 25.5 ps TNS 0.0 ps, hold WNS 32.1 ps TNS 0.0 ps
+    6_final: ff setup WNS 271.7 ps TNS 0.0 ps, hold WNS 11.8 ps TNS 0.0 ps
+    stack cuts: 958 V1 pairs reduced to one cut, 17 V1 levels left out, beside the cells' own V1
 
-The clock report gives an insertion of 323.1 ps and a skew of 35.6 ps at the
-3,046 port registers at SS. The macro clock lead is 32.6 to 51.1 ps at FF,
-and every macro input meets hold at FF by 22.3 ps or more
-(``make macro-hold``). Of the 6,428 hold buffers, 786 drive scan inputs and
-13 macro inputs. The hold buffers by step and the macro table are in the
-specification, sections 10 and 12.
+The smaller core packs the same cells tighter, and setup at SS falls from
++34.4 ps to +25.5 ps. The clock report gives an insertion of 301.8 ps and a
+skew of 27.1 ps at the 3,046 port registers at SS (197.7 ps and 18.3 ps at
+FF). The macro clock lead is 17.8 to 47.1 ps at FF, lower than run 13's at
+the decompressor's static macros, and hold repair puts 131 buffers on macro
+inputs, so that every macro input meets hold at FF by 21.5 ps or more
+(``make macro-hold``). Of the 6,249 hold buffers, 780 drive scan inputs. Run
+14 is the base that ``make signoff`` builds from a clean checkout; its
+sign-off run is ``signoff4.rst``.
