@@ -43,7 +43,7 @@ export DESIGN_TOP PLATFORM_DIR VT_FLAVOURS SDC_FUNC SDC_SHIFT THREADS RTL_FILES 
 export BUILD_DIR := $(B)
 export SYNTH_DIR := $(B)/synth
 
-.PHONY: macro-hold eco eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share all synth floorplan place cts route finish views ci-flow signoff-early \
+.PHONY: macro-hold eco eco-clock-report eco-vt-share eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share all synth floorplan place cts route finish views ci-flow signoff-early \
         check-floorplan check-floorplan-bad check-constraints clock-report \
         equiv-synth equiv-placed scan-shift scan-shift-final scan-shift-bad model vectors clean FORCE
 
@@ -160,7 +160,8 @@ $(B)/views/$(DESIGN_TOP).%.lib: $(B)/6_final.odb
 
 clock-report: $(B)/6_final.odb
 	$(call logged,STAGE_IN=$< SPEF=$(B)/6_final.spef $(call pnr_run,flow/clock_report.tcl),clock_report)
-	@cat $(B)/reports/clock_ports.txt
+	$(call logged,VIEW_CORNER=TT STAGE_IN=$< SPEF=$(B)/6_final.spef $(call pnr_run,flow/clock_report.tcl),clock_report_tt)
+	@cat $(B)/reports/clock_ports.txt $(B)/reports/clock_ports_tt.txt
 
 # Clock lead and hold slack at the SRAM inputs, one corner a session
 macro-hold: $(B)/6_final.odb
@@ -321,6 +322,14 @@ $(E)/6_final.odb: $(E)/keys/6_final
 $(E)/6_final.gds: $(E)/6_final.odb
 	$(call logged,klayout -zz -r scripts/merge_gds.py -rd def_file=$(E)/6_final.def -rd out_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" -rd gds_files="$(CELL_GDS)",eco_gds)
+
+eco-clock-report: $(E)/6_final.odb
+	$(call logged,$(ECO_PERIODS) BUILD_DIR=$(E) STAGE_IN=$< SPEF=$(E)/6_final.spef $(call pnr_run,flow/clock_report.tcl),eco_clock_report)
+	$(call logged,$(ECO_PERIODS) VIEW_CORNER=TT BUILD_DIR=$(E) STAGE_IN=$< SPEF=$(E)/6_final.spef $(call pnr_run,flow/clock_report.tcl),eco_clock_report_tt)
+	@cat $(E)/reports/clock_ports.txt $(E)/reports/clock_ports_tt.txt
+
+eco-vt-share: $(E)/6_final.def
+	scripts/vt_share.py $<
 
 eco-touch: $(E)/6_final.odb
 	scripts/eco_touch.py $(B)/6_final.def $(E)/6_final.def

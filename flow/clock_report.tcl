@@ -6,8 +6,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
 if {[info exists ::env(SPEF)]} {
-  read_spef -corner ss $::env(SPEF)
-  read_spef -corner ff $::env(SPEF)
+  foreach corner [dict keys $corners] { read_spef -corner $corner $::env(SPEF) }
 } else {
   estimate_parasitics -placement
 }
@@ -20,7 +19,8 @@ set ports {}
 foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] { dict set ports [get_full_name $cell] 1 }
 foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] { dict set ports [get_full_name $cell] 1 }
 
-set report [open $build/reports/clock_ports.txt w]
+set name [expr {[info exists ::env(VIEW_CORNER)] ? "clock_ports_[string tolower $::env(VIEW_CORNER)]" : "clock_ports"}]
+set report [open $build/reports/$name.txt w]
 set failed 0
 foreach clock {clk aclk} {
   dict for {corner pins} [::clock_arrival::sinks $clock] {
