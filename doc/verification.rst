@@ -21,13 +21,14 @@ written (section 4). Sign-off then repeats the bench on the netlists and
 judges coverage and mutants (section 5).
 
 All eleven bench runs pass on the RTL, both in the project's simulation and in
-sign-off's bench check, with the known misses of section 2 left out. The message model and the compressor's pipeline model
-pass, and the decompressor's pipeline model fails on its latency (P15), which
-stands as a miss. The scan shift check and the equivalence of the placed
-netlist passed on layout run 1, and the four-state reset check on the RTL.
-Coverage and mutants pass in sign-off's checks on the RTL. Gate-level
-simulation has not been run with the present bench, nor has any check on the
-final netlist of layout run 2. The status columns below give each result.
+sign-off's bench check, with the known misses of section 2 left out. The
+message model and the compressor's pipeline model pass, and the
+decompressor's pipeline model fails on its latency (P15), which stands as a
+miss. On the final base (layout run 14, sign-off run 4) sign-off passes the
+bench on the RTL, gate-level simulation on the synthesized and the final
+netlist, coverage, mutants and equivalence, and the project's scan shift and
+four-state reset checks run on the routed netlist (section 5). The status
+columns below give each result.
 
 2 Bench runs
 ============
@@ -261,7 +262,8 @@ stride, seed and valid bit, the output queue and the second beat of a long IR.
 =================
 
 The checks below complete the plan. Sign-off runs the first four, and the
-project's own scripts the rest. Layout run 2 is the current layout.
+project's own scripts the rest. Layout run 14 is the current base, and ECO
+round E3 on it the 952.32 MHz revision.
 
 .. list-table::
    :header-rows: 1
@@ -273,18 +275,21 @@ project's own scripts the rest. Layout run 2 is the current layout.
    * - bench on RTL
      - every run of section 2 ends with BENCH PASS
      - passed, in sign-off's bench check with the workload figures above
+       (sign-off runs 4 and 5, and CI at commit 8917c00)
    * - gate-level simulation
      - every run passes on the synthesized and on the final netlist, from
        three random start states and from all ones, for the base and for the
        ECO database
-     - not run
+     - passed: 22 of 22 items on run 14 (sign-off run 4) and 22 of 22 on
+       round E3 (sign-off run 5)
    * - coverage
      - all runs together reach 90% of lines and of branches
-     - passed: 98.4% of lines and 97.0% of branches
+     - passed: 98.4% of lines and 97.0% of branches (sign-off run 4)
    * - mutants
      - 26 of 30 mutants over all modules and 14 of 20 in control logic make
        some run fail or hang, and every run passes without one
-     - passed: 26 of 30 and 19 of 20. Of the four survivors over all
+     - passed: 26 of 30 and 19 of 20 (sign-off run 4 and CI at commit
+       8917c00). Of the four survivors over all
        modules, three need a TS_SCALED distance that a window of depth 2
        never reaches (k of 12 in the TS sizing, a 3-octet TS field, and
        quotient bit 29 of the divider), and one changes TS_SCALED only while
@@ -297,14 +302,18 @@ project's own scripts the rest. Layout run 2 is the current layout.
      - each of the 16 chains, on the stitched netlist at 10 ns with
        ``scan_en`` at 1, returns a walking one and an alternating pattern
        after its length, inverted at every SDFHx1 stage
-     - passed on run 1's placed netlist, all 16 chains. Not run on run 2.
+     - passed on run 14's placed and routed netlists, all 16 chains
+       (``make signoff`` at commit 8917c00)
    * - four-state reset simulation
      - from an all-unknown start, with both resets asserted for 4 cycles of
        each clock, no valid, ready, response or interrupt output is unknown
        after release, on RTL and the final netlist
-     - passed on the RTL. Not run on a netlist.
+     - passed on the RTL and on run 14's routed netlist (``make signoff``
+       at commit 8917c00)
    * - equivalence
      - the placed and the final netlist are proved equal to the RTL in
        functional mode (``scan_en`` at 0), with the macros compared at their
        pins
-     - proved on run 1's placed netlist. Not run on run 2.
+     - proved on run 14's final netlist by sign-off's equiv check (6 of 6
+       items, sign-off run 4), and on round E3's netlist by the equivalence
+       tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 5)

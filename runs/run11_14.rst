@@ -122,6 +122,15 @@ which gives the 312.66 x 208.44 um die at 52.2% utilization:
     6_final: ff setup WNS 271.7 ps TNS 0.0 ps, hold WNS 11.8 ps TNS 0.0 ps
     stack cuts: 958 V1 pairs reduced to one cut, 17 V1 levels left out, beside the cells' own V1
 
+The worst paths of run 14 in the flow's final reports:
+
+::
+
+    SS setup  +25.45 ps  u_dcp.u_divider.g_stage[1].held[80] -> u_dcp.u_divider.g_stage[2].held[96]
+    SS setup  +26.77 ps  u_regs.counter[12][1] -> u_regs.counter[12][28]
+    FF hold   +11.78 ps  u_dcp.s7_fixed[37] -> u_dcp.s4_row_fixed[37]
+    FF hold   +12.19 ps  u_dcp.u_divider.g_stage[4].held[34] -> u_dcp.u_divider.g_stage[4].held[35]
+
 The smaller core packs the same cells tighter, and setup at SS falls from
 +34.4 ps to +25.5 ps. The clock report gives an insertion of 301.8 ps and a
 skew of 27.1 ps at the 3,046 port registers at SS (197.7 ps and 18.3 ps at

@@ -3,16 +3,18 @@ rohc_top,bench_cmp_cycles_per_header,2
 rohc_top,bench_cmp_latency_cycles,10
 rohc_top,bench_dcp_cycles_per_header,2
 rohc_top,bench_dcp_latency_cycles,7
-rohc_top,cell_area_um2,21119.9
+rohc_top,bench_rate_cmp_cycles_per_header,2
+rohc_top,bench_rate_dcp_cycles_per_header,2.426
+rohc_top,cell_area_um2,20738.4
 rohc_top,core_area_um2,62938.4
 rohc_top,die_area_um2,65170.9
 rohc_top,excepted_endpoints,8
 rohc_top,exceptions,5
-rohc_top,hold_slack_ns,0.010042
+rohc_top,hold_slack_ns,0.008111
 rohc_top,max_delays_ns,11.0851
 rohc_top,period_ns,1.08507
-rohc_top,power_mw,90.0834
-rohc_top,setup_slack_ns,0.036185
-rohc_top,synth_cells,122702
+rohc_top,power_mw,89.4357
+rohc_top,setup_slack_ns,0.031725
+rohc_top,synth_cells,123320
 rohc_top,timed_endpoints,126714
-rohc_top,wire_length_um,1.26272e+06
+rohc_top,wire_length_um,1.26737e+06
