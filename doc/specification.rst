@@ -577,13 +577,15 @@ Grid                        Power (mW)       Drop VDD, VSS    Run
 48 um along x
 12 um, every strap fed      90.9             3.80%, 2.46%     run 7
 6 um, every strap fed       90.6             1.59%, 1.53%     run 8
+6 um, stacks cut beside     89.4             1.42%, 1.13%     sign-off 4, on run 14
+cell V1, frozen outline
 ==========================  ===============  ===============  =====================================
 
 With a feed point every 48 um along x, three of every four straps were fed
-only through the M1 rails. The worst points of run 8 are the clock root buffer
-at the west edge of the core (VDD) and a register bank in the decompressor
-(VSS). The modem top's grid keeps 0.4% of the limit (2.8 mV) for its own
-drop down to the crossings.
+only through the M1 rails. The worst points of run 14 are the clock root
+buffer at the west edge of the core (VDD) and the feedback FIFO (VSS). The
+modem top's grid keeps 0.5% of the limit (3.5 mV) for its own drop down to
+the crossings.
 
 12 Test
 =======
@@ -756,8 +758,8 @@ stages and writes   C0 to C9 with write-back in   C0 to C12, writes in C6 and   
                     in D5                         and D9                        phases (design review, case 5).
 latency             10 and 8 cycles               10 and 7 cycles, 21 worst     Section 6.6.
                                                   seen, 14 in the model
-clock tree          BUFx12 tree, about 300 ps     SLVT buffers, 302 ps (run 14) LVT buffers gave 416 ps in run 1, over the cap of
-                    (estimate)                                                  350 ps.
+clock tree          BUFx12 tree, about 300 ps     SLVT buffers, 302 ps in       LVT buffers gave 416 ps in run 1, over the cap of
+                    (estimate)                    run 14                        350 ps.
 macro clock lead    50 ps                         17.8 to 47.1 ps at FF, 33.5   The tap is the point of the tree whose arrival
                                                   to 61.4 ps at SS (run 14)     fits best, weighed against its distance from the
                                                                                 macro. Hold repair makes up the rest: every
