@@ -35,6 +35,30 @@ synchronizer, so the modem must deliver both clocks from one source with the
 phase kept at the block's pins. The timing ECO raises ``clk`` to 952.32 MHz
 and ``aclk`` to 476.16 MHz with the same relationship.
 
+Both clocks enter at the south-west corner of the block, on M6 at the west
+edge: ``clk`` at y = 5.136 um and ``aclk`` at y = 7.184 um, with ``rst_n`` and
+``aresetn`` just above them (9.168 um and 11.152 um). The block's trees start
+at these pins. The top's tree must balance its other sinks to the insertion
+delay at the block's port registers, listed below from the clock report of
+each revision (``make clock-report`` and ``make eco-clock-report``, extracted
+wires, one session for SS and FF and one for TT). The ECO resizes no clock
+cell, so both revisions agree within 0.1 ps.
+
+========  ======  ============================  ============================
+Clock     Corner  Base (run 14): mean, latest   ECO (round E3): mean, latest
+========  ======  ============================  ============================
+``clk``   SS      289.1 ps, 301.8 ps            289.1 ps, 301.9 ps
+``clk``   TT      223.8 ps, 233.5 ps            223.8 ps, 233.5 ps
+``clk``   FF      189.7 ps, 197.7 ps            189.7 ps, 197.7 ps
+``aclk``  SS      171.7 ps, 172.2 ps            171.7 ps, 172.2 ps
+``aclk``  TT      132.7 ps, 133.1 ps            132.7 ps, 133.1 ps
+``aclk``  FF      112.7 ps, 113.2 ps            112.7 ps, 113.2 ps
+========  ======  ============================  ============================
+
+The port budgets count from the mean arrival at the port registers, so the
+mean is the figure to balance to. The timing models carry the same delays in
+their clock arcs (section 9).
+
 3 Resets
 ========
 
@@ -79,6 +103,28 @@ Interface                   Clock     Share    921.6 MHz        952.32 MHz
 
 ``fb_in_ready`` is the inverse of the internal core reset. Scan ports are
 timed in shift mode only.
+
+The pins stand on the edges that face their interfaces in the modem, each
+interface spread over two layers, as listed below from the hand-off
+abstract of run 14 (the ECO keeps every pin).
+
+=========  ======  =====  ==================================================
+Edge       Layer   Pins   Ports
+=========  ======  =====  ==================================================
+north      M5      546    uplink from the PDCP (``cmp_*``)
+north      M7      546
+east       M4      546    downlink from the MAC side (``dcp_*``)
+east       M6      546
+south      M5      88     feedback (``fb_*``) and AXI4-Lite (``axi_*``)
+south      M7      87
+west       M4      17     scan
+west       M6      20     clocks, resets, ``scan_en`` and scan
+=========  ======  =====  ==================================================
+
+The north pins run along the whole edge outside 5 um corner gaps, from the
+uplink's input to its output. The east and west pins stand above the macro
+row, the feedback pins in the channel mouths between the macros of each
+direction and the AXI4-Lite pins in the gap between the two macro groups.
 
 5 Register access
 =================
@@ -157,9 +203,16 @@ each net every 6 um across the whole block. Signals inside the block use M1
 to M7. The static IR drop limit is 2% per rail for the block and the modem's
 grid together. The block's analysis feeds each M9 strap where the modem's
 supply straps are taken to cross it, every 50 um up the die and 16 um wide,
-and gives 1.6% at TT on the workload with 2.5 mW per SRAM macro (run 8). The
-modem's grid must therefore keep its own drop, down to those crossings, under
-0.4% (2.8 mV).
+and gives 1.42% on VDD and 1.13% on VSS at TT on the workload, with 2.5 mW
+per SRAM macro (sign-off run 4, on run 14). The modem's grid must therefore
+keep its own drop, down to those crossings, under 0.5% (3.5 mV).
+
+No signal of the top may cross the block. Its abstract blocks M1 to M8 over
+the whole outline, because every rail stack lands on M8 and the macro grid
+has straps there, and blocks M9 beside the supply straps, where the top's
+own supply straps join them. Top-level cells stay outside the die
+outline, and the pins can be reached from outside the edge on their own
+layers.
 
 9 Hand-off views
 ================
@@ -201,23 +254,24 @@ a typical-corner view only, so paths through it are estimates.
 10 Layout figures
 =================
 
-The figures below come from run 10, the base at 921.6 MHz, and from ECO
-round 1 on it (runs/run7_10.rst, runs/eco1.rst and runs/signoff3.rst).
+The figures below come from run 14, the base at 921.6 MHz, and from ECO round
+E3 on it, and from the sign-off runs on both (sign-off runs 4 and 5 of the
+run records).
 
 ============================  =================================================
 Figure                        Value
 ============================  =================================================
 Outline                       die 312.66 x 208.44 um, core 308.34 x 204.12 um
-Standard cells                148,740 (fill, tap and decap left out); 148,744
+Standard cells                143,487 (fill, tap and decap left out); 143,494
                               after the ECO
 SRAM macros                   10 fakeram_256x128 in one row along the south edge
-Utilization                   52.1% at the floorplan, 55.9% at the end
-Clock insertion delay         310.9 ps at SS, 217.5 ps at FF (port registers)
-Skew at the port registers    39.9 ps at SS, 42.6 ps at FF
-Worst setup slack             +23.2 ps at 921.6 MHz, +19.4 ps at 952.32 MHz (SS)
-Worst hold slack              +8.3 ps (base) and +10.1 ps (ECO) at FF
-Static IR drop                1.38% VDD, 1.20% VSS (base); 1.43%, 1.24% (ECO)
+Utilization                   52.2% at the floorplan
+Clock insertion delay         section 2, both revisions
+Worst setup slack (sign-off)  +31.7 ps at 921.6 MHz, +24.7 ps at 952.32 MHz
+Worst hold slack (sign-off)   +8.1 ps (base), +8.1 ps (ECO), at FF
+Static IR drop (sign-off)     1.42% VDD, 1.13% VSS (base); 1.47%, 1.17% (ECO)
+Power at TT, workload         89.4 mW (base); 91.6 mW (ECO)
 ============================  =================================================
 
-The slacks are the flow's, on extracted wires; the sign-off command's slack
-check passed all 36 items on both revisions.
+The sign-off command's slack check passes all 36 items (func and shift, SS,
+TT and FF) on both revisions.

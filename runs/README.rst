@@ -58,6 +58,10 @@ records.
   on its ECO
 * eco1.rst: the ECO round to 952.32 MHz on run 10
 * eco2.rst: the ECO rounds on runs 13 and 14 (E2, E3)
+* signoff4.rst: full sign-off runs on run 14 (base, sign-off run 4) and on
+  round E3 (sign-off run 5), both from clean checkouts
+* handoff2.rst: both revisions' hand-off views of run 14 and round E3, read
+  back in a modem-side top
 * handoff1.rst: both revisions' hand-off views, read back in a modem-side top
 * run11_14.rst: cut rules of the grid, scan chains ordered by clock leaf,
   stack cuts taken out beside the cells' own V1, and the frozen outline
