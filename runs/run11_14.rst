@@ -98,8 +98,8 @@ placement is final, the finish stage now takes out every stack cut within
 
     stack cuts: 967 V1 pairs reduced to one cut, 12 V1 levels left out, beside the cells' own V1
 
-The deck's V1, V6.S, M4.S.2 and M6.W.2 rules on run 13's whole GDS find no
-marker. The same rules were seen to mark a small layout drawn with each fault.
+The deck's V1, V6.S, M4.S.2 and M6.W.2 rules on the whole GDS find no marker,
+on run 13, on run 14 and on round E3. The same rules were seen to mark a small layout drawn with each fault.
 The router reports each V1 blockage as a short with the stack cut inside it
 and leaves these out of its count (55,304, DRT-9916), with no violation
 counted.

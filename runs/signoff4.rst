@@ -38,8 +38,8 @@ in 141 minutes of the sign-off command, beside the revision's run.
 The drc check ran its deck on 135 of the die's 672 windows and found no
 marker beyond the 14 rules that stock blocks break (95,753 markers, not
 judged). The four rules of sign-off run 3 are gone there, and the deck's V1,
-V6.S, M4.S.2 and M6.W.2 rules on the whole GDS of run 13 found none either
-(``run11_14.rst``). The worst items of the slack check:
+V6.S, M4.S.2 and M6.W.2 rules, run on the whole GDS of run 14 and of round
+E3, find no marker either (``run11_14.rst``, section 3). The worst items of the slack check:
 
 ::
 
