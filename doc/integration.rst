@@ -267,11 +267,13 @@ Standard cells                143,487 (fill, tap and decap left out); 143,494
 SRAM macros                   10 fakeram_256x128 in one row along the south edge
 Utilization                   52.2% at the floorplan
 Clock insertion delay         section 2, both revisions
-Worst setup slack (sign-off)  +31.7 ps at 921.6 MHz, +24.7 ps at 952.32 MHz
+Worst setup slack (sign-off)  +31.7 ps at 921.6 MHz, +24.7 ps at 1050.069 ps
 Worst hold slack (sign-off)   +8.1 ps (base), +8.1 ps (ECO), at FF
 Static IR drop (sign-off)     1.42% VDD, 1.13% VSS (base); 1.47%, 1.17% (ECO)
 Power at TT, workload         89.4 mW (base); 91.6 mW (ECO)
 ============================  =================================================
 
 The sign-off command's slack check passes all 36 items (func and shift, SS,
-TT and FF) on both revisions.
+TT and FF) on both revisions. The revision's figures were made at
+1050.069 ps, 1.8 fs over the period of 952.32 MHz, and are to be made again
+at 1050.067 ps.

@@ -63,17 +63,30 @@ size check counts 122,630 cells, buffers and ties aside, against 150,000.
 
 The revision's run judges round E3 against ``signoff/rohc_top_eco.toml``: the
 locked limits, the modes at 1050.069 ps and 2100.138 ps, the frozen table
-against run 14 and the goals on the period and the touched share. When this
-record was written it had passed every check that had reported, and its
-timing audits (clocks, sdc, constrained, exceptions), goals and record were
-still running.
+against run 14 and the goals on the period and the touched share. It ended
+SIGNOFF FAIL after 249 minutes, on one goal alone:
 
 ::
 
     PASS  lock, size, structure, design, grid, placement, equiv, frozen (6 of 6),
           lvs, crossings, coverage, parasitics, electrical, slack (36 of 36),
           corners, macros, power, ir, bench, routing, gatesim (22 of 22), rtl,
-          drc (3 of 3), mutants
+          drc (3 of 3), mutants, exceptions, constrained, clocks (16 of 16), sdc
+    FAIL  goals        6 of 7 items passed
+            fail period_ns: 1.0501 (at most 1.0501)
+    figures: power_mw=91.602 period_ns=1.0501 setup_slack_ns=0.024735
+             hold_slack_ns=0.008143 eco_touched_share=0.0019444
+    SIGNOFF FAIL rohc_top_eco (not signed off): 28 passed; failed: goals
+
+The revision's clock of 1050.069 ps is 1.8 fs longer than the period of
+952.32 MHz (1050.0672 ps), so the revision was timed at 952.318 MHz, and the
+goal's bound, written with the same rounded value, was not met by the period
+as the command computes it. The clocks of the revision are now 1050.067 ps
+and 2100.134 ps (``Makefile``, ``signoff/rohc_top_eco.toml``) and the goal's
+bound is 1.0500672 ns. Round E3 and its sign-off run have to be made again
+at that clock, which this record does not contain. With 24.7 ps of setup
+slack at SS, the 2 fs change is not expected to change the round's result
+(estimate).
 
 The worst items of the slack check, from its reports at 1050.069 ps:
 
@@ -83,12 +96,10 @@ The worst items of the slack check, from its reports at 1050.069 ps:
     hold/func/FF    +8.1 ps   cmp_in_side[31] -> u_cmp.s1_side[31]
     hold/func/SS    +25.8 ps  u_dcp.s5_rows[33] -> u_dcp.s5_rows[65]
 
-The IR check gives 1.47% (10.3 mV) on VDD and 1.17% (8.18 mV) on VSS. The
-power check's instance table adds up to 66.6 mW at TT on the workload at
-1050.069 ps, and with 2.5 mW for each of the ten macros to 91.6 mW. The frozen
-check finds ports, pins, their order, outline, logic and clock tree as in run
-14.
-
+The IR check gives 1.47% (10.3 mV) on VDD and 1.17% (8.18 mV) on VSS, and the
+power check 91.6 mW at TT on the workload. The frozen check finds ports,
+pins, their order, outline, logic and clock tree as in run 14, and the
+touched share is 0.19%.
 
 3 Own checks
 ============

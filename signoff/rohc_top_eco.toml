@@ -16,12 +16,13 @@ gds   = "build/rohc_top_eco/6_final.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
-# clk at 952.32 MHz (31 times 30.72 MHz) and aclk at half of it; every port
-# budget keeps its share of the period.
+# clk at 952.32 MHz (31 times 30.72 MHz, 1050.0672 ps), constrained at
+# 1050.067 ps, and aclk at half of it; every port budget keeps its share of
+# the period.
 [[mode]]
 name = "func"
 sdc  = ["constraints/rohc_top_func.sdc"]
-vars = { CORE_PERIOD_PS = "1050.069", AXI_PERIOD_PS = "2100.138" }
+vars = { CORE_PERIOD_PS = "1050.067", AXI_PERIOD_PS = "2100.134" }
 
 [[mode]]
 name = "shift"
@@ -40,9 +41,9 @@ reason = "the ECO may only size, swap Vt, buffer, clone and move cells; RTL, pin
 # Targets of the revision
 # ------------------------------------------------------------------------------
 
-[[goal]]                         # 952.32 MHz
+[[goal]]                         # 952.32 MHz, 1050.0672 ps
 figure = "period_ns"
-max = 1.050069
+max = 1.0500672
 
 [[goal]]                         # at most 5% of the base's standard cells touched
 figure = "eco_touched_share"
@@ -54,4 +55,4 @@ max = 0.05
 # ------------------------------------------------------------------------------
 
 [power]
-workload = "test=workload +period_ns=1.050069"
+workload = "test=workload +period_ns=1.050067"
