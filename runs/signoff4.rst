@@ -84,9 +84,11 @@ goal's bound, written with the same rounded value, was not met by the period
 as the command computes it. The clocks of the revision are now 1050.067 ps
 and 2100.134 ps (``Makefile``, ``signoff/rohc_top_eco.toml``) and the goal's
 bound is 1.0500672 ns. Round E3 and its sign-off run have to be made again
-at that clock, which this record does not contain. With 24.7 ps of setup
-slack at SS, the 2 fs change is not expected to change the round's result
-(estimate).
+at that clock. ``make eco`` at the corrected clock, in a clean clone of
+commit ``c25ac57`` with run 14 copied in, gave the same routed DEF as round
+E3 (equal once the header lines are left out), the same 279 touched cells and
+the same flow figures (-9.5 ps before, +20.0 ps after at SS, +10.2 ps at FF).
+Its sign-off run has not been made.
 
 The worst items of the slack check, from its reports at 1050.069 ps:
 
