@@ -317,3 +317,53 @@ round E3 on it the 952.32 MHz revision.
      - proved on run 14's final netlist by sign-off's equiv check (6 of 6
        items, sign-off run 4), and on round E3's netlist by the equivalence
        tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 5)
+
+The three compressor survivors over all modules change nothing that any
+input can reach, so no bench run can catch them. Sign-off's proof cannot show
+this, because it leaves the data read from the context macros free, while
+every valid window entry that the compressor reads was written by the
+compressor itself in the same TS_SCALED epoch. They stand as known weaknesses
+of the mutants check, with the reasons given in the table below.
+
+====================  ====  ========================  ============================================
+Module                Line  Change                    Why no input reaches it
+====================  ====  ========================  ============================================
+``rohc_cmp_wlsb``     56    ``rest_nonzero | d[i]``   It changes the test for k = 12 of the newest
+                            inverted at bit 4 of the  entry only at distances of 3,072 to 4,095.
+                            newest entry's test for   For a compressed header that distance is the
+                            k = 12 in ``u_wlsb_ts``   multiple m of rule 2 (ROHC engine: protocol
+                                                      specification, section 7.1), 0 to 15,
+                                                      because a reseed or a new flow empties the
+                                                      window and a context without TS_STRIDE sends
+                                                      only IR and IR-DYN. This holds at every
+                                                      depth.
+``rohc_cmp_tspatch``  36    case item ``3'd3`` read   It changes only TS fields of two or more
+                            as ``3'd2``               octets in extension 3, which need a
+                                                      TS_SCALED distance above 96 to a valid
+                                                      entry. Rule 2 moves TS_SCALED by at most 15
+                                                      a header, so a window of depth 2 holds
+                                                      distances of at most 30, kts is at most 6
+                                                      and each TS field of extension 3 has one
+                                                      octet.
+``rohc_cmp_divider``  77    ``stage_bits[53]`` (bit   The bit is quotient bit 29, so whenever that
+                            21 of stage 5) stuck at   bit is 0 the mutant adds 2^29 to the
+                            1                         TS_SCALED of a reseed and of every window
+                                                      entry of its epoch. W-LSB sizing and the
+                                                      test of TS following SN take differences
+                                                      within the epoch, and only a four-octet TS
+                                                      field after UOR-2 or UOR-2-TS carries bit
+                                                      29, which needs a distance above 3 x 2^24.
+                                                      At depth 2 a packet carries at most the 13
+                                                      low bits of TS_SCALED.
+====================  ====  ========================  ============================================
+
+The vectors run already sends the largest steps that rule 2 allows, with the
+outputs of the reference model as the expected beats: three headers 15
+strides apart on every context of ``u_ipv4`` and ``u_ipv6``, and 15 and then
+16 strides in ``ts_seed``. The last two of the three headers are 15 and 30
+TS_SCALED away from the window entries, and on IPv4 contexts they leave as
+UOR-2-TS with extension 3 and a one-octet TS field. The step of 16 strides
+reseeds. No new case was added for these mutants. The bench passed on the
+unchanged RTL and bench of commit ``94f22af`` with ``signoff run
+signoff/rohc_top.toml --only design,bench -j 2 --out build/signoff/tbm-bench``
+(15 of 15 items).
