@@ -366,4 +366,8 @@ UOR-2-TS with extension 3 and a one-octet TS field. The step of 16 strides
 reseeds. No new case was added for these mutants. The bench passed on the
 unchanged RTL and bench of commit ``94f22af`` with ``signoff run
 signoff/rohc_top.toml --only design,bench -j 2 --out build/signoff/tbm-bench``
-(15 of 15 items).
+(15 of 15 items). The mutants check on the same commit, ``signoff run
+signoff/rohc_top.toml --only mutants -j 2 --out build/signoff/tbm-mut``,
+passed with 26 of 30 caught over all modules and 19 of 20 in control logic.
+Its five survivors are those that the mutants row above describes, four over
+all modules and one in control logic.
