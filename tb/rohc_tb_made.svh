@@ -1258,3 +1258,101 @@
     drain();
     flows[ctx] = flow;
   endtask
+
+  // Idle cycles between the acceptance of the header before and the offer of
+  // the next one, none for back-to-back headers
+  task automatic made_idle(int cycles);
+    if (cycles > 0) begin
+      while (dcp_in_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      repeat (cycles) @(posedge clk);
+    end
+  endtask
+
+  // UOR-2 with 19 or 20 unscaled TS bits in extension 3, one stride and a
+  // part of a stride on, so that TS_SCALED needs a division
+  function automatic void made_unscaled(inout flow_t flow, input int ctx);
+    logic [7:0] ext [$];
+    flow    = stepped(flow);
+    flow.ts = flow.ts + 32'(1 + random_below(int'(flow.ts_stride)));
+    made_ext3(ext, flow, 1'b0, 2, flow.ts, 1'b0, 1'b0, 0);
+    made_uor2_ts(flow, flow.ts >> 14, flow.sn[5:0], ext);
+    made_send(ctx, flow, TYPE_UOR2);
+  endfunction
+
+  function automatic void made_scaled(inout flow_t flow, input int ctx);
+    flow = stepped(flow);
+    made_uo1_ts(flow, scaled_of(flow));
+    made_send(ctx, flow, TYPE_UO1);
+  endfunction
+
+  // Counterexample P16 of the decompressor's pipeline model: an IR-DYN that
+  // reseeds, a UOR-2 with unscaled TS bits and a UO-1 with scaled bits, the
+  // second and third offered 0 to 4 idle cycles after the one before, then
+  // a UO-0 at once. The UO-1 waits for the seed of the UOR-2.
+  task automatic made_seed_latency();
+    flow_t flow;
+    int    ctx;
+    for (int first = 0; first <= 4; first++) begin
+      for (int second = 0; second <= 4; second++) begin
+        ctx  = 200 + 5 * first + second;
+        flow = made_flow(ctx, (first + second) % 2 == 1, first + second);
+        made_ir(flow, 1'b0);
+        made_send(ctx, flow, TYPE_IR);
+        flow = stepped(flow);
+        made_uo0(flow);
+        made_send(ctx, flow, TYPE_UO0);
+        drain();
+        flow    = stepped(flow);
+        flow.ts = flow.ts + 32'd1000 * flow.ts_stride + 32'(random_below(int'(flow.ts_stride)));
+        made_ir(flow, 1'b1);
+        made_send(ctx, flow, TYPE_IRDYN);
+        made_idle(first);
+        made_unscaled(flow, ctx);
+        made_idle(second);
+        made_scaled(flow, ctx);
+        flow = stepped(flow);
+        made_uo0(flow);
+        made_send(ctx, flow, TYPE_UO0);
+        drain();
+        flows[ctx] = flow;
+      end
+    end
+  endtask
+
+  // Seed streams at full rate on one context: each header whose TS_SCALED
+  // comes from the divider is followed at once by scaled TS bits. The
+  // reseeding IR-DYN, the unscaled TS bits, two unscaled headers in a row
+  // and an IR with a new stride take turns.
+  task automatic made_seed_stream(int ctx);
+    flow_t flow;
+    flow = made_flow(ctx, 1'b0, 1);
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    for (int round = 0; round < 3; round++) begin
+      flow    = stepped(flow);
+      flow.ts = flow.ts + 32'd500 * flow.ts_stride + 32'(random_below(int'(flow.ts_stride)));
+      made_ir(flow, 1'b1);
+      made_send(ctx, flow, TYPE_IRDYN);
+      made_scaled(flow, ctx);
+      made_unscaled(flow, ctx);
+      made_scaled(flow, ctx);
+      made_unscaled(flow, ctx);
+      made_unscaled(flow, ctx);
+      made_scaled(flow, ctx);
+      flow           = stepped(flow);
+      flow.ts_stride = 32'(1 + random_below(65535));
+      made_ir(flow, 1'b0);
+      made_send(ctx, flow, TYPE_IR);
+      made_scaled(flow, ctx);
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+    end
+    drain();
+    flows[ctx] = flow;
+  endtask

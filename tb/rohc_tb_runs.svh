@@ -2097,6 +2097,16 @@
       made_model_latency(248 + gap - 8, gap);
       judge_spacing($sformatf("model counterexample P15, idle for %0d cycles", gap), 1'b1);
     end
+    clear_spacing();
+    dcp_latency_max = 0;
+    made_seed_latency();
+    judge_spacing("model counterexample P16", 1'b1);
+    $display("latency model counterexample P16: decompressor at most %0d cycles", dcp_latency_max);
+    clear_spacing();
+    dcp_latency_max = 0;
+    made_seed_stream(225);
+    judge_spacing("seed streams", 1'b1);
+    $display("latency seed streams: decompressor at most %0d cycles", dcp_latency_max);
 
     // Compressor cases, with their packets held back and then sent to the
     // decompressor at full rate
