@@ -65,7 +65,7 @@ type
     divleft  : 0..7;      -- cycles until the quotient
     dividing : boolean;
     result   : boolean;   -- quotient in, not yet merged
-    delay    : 0..7;      -- cycles waited for a phase or a seed
+    delay    : 0..LATENCY-6;  -- cycles waited for a phase or a seed, kept up to a miss
   end;
 
 var
@@ -266,7 +266,9 @@ end;
 function hold_seed() : boolean;
 begin
   if DIRECTION = 0 then return false; endif;
-  if pipe[3].busy & pipe[3].kind = SCALED & PLANTED != 9 then
+  -- The family is known from the packet type alone, so a UOR-2 with
+  -- unscaled TS bits waits as well
+  if pipe[3].busy & (pipe[3].kind = SCALED | pipe[3].kind = UNSCALED) & PLANTED != 9 then
     if seed_awaited(3) & !seed_next(3) then return true; endif;
   endif;
   if pipe[9].busy & PLANTED != 10 then
@@ -296,7 +298,7 @@ begin
   if stall then stalls := stalls + 1; endif;
   if !stall & hold_seed() then
     for t : stage_t do
-      if pipe[t].busy & pipe[t].delay < 7 then pipe[t].delay := pipe[t].delay + 1; endif;
+      if pipe[t].busy & pipe[t].delay < LATENCY - 6 then pipe[t].delay := pipe[t].delay + 1; endif;
     endfor;
   endif;
 
@@ -430,7 +432,7 @@ begin
         endif;
       endif;
       if pipe[6].busy then
-        assert 7 + pipe[6].delay <= LATENCY "first output later than 12 cycles";
+        assert 7 + pipe[6].delay <= LATENCY "first output later than the latency limit";
       endif;
     endif;
 
@@ -519,7 +521,7 @@ begin
     if pipe[0].busy & (phase = 1 | PLANTED = 2) & !pipe[1].busy then
       pipe[1] := pipe[0];
       clear_stage(0);
-    elsif pipe[0].busy & DIRECTION = 1 & pipe[0].delay < 7 then
+    elsif pipe[0].busy & DIRECTION = 1 & pipe[0].delay < LATENCY - 6 then
       pipe[0].delay := pipe[0].delay + 1;
     endif;
     phase := 1 - phase;
