@@ -28,6 +28,7 @@ const
   FEEDBACKS : 2;          -- feedback words delivered in one run
   STALLS    : 2;          -- cycles of output backpressure in one run
   LATENCY   : 12;         -- first output cycle after acceptance, at most
+  DIVIDER   : 6;          -- decompressor: cycles from a grant to its quotient
   LAST      : 12;         -- last stage index of the longer pipeline
 
 type
@@ -316,7 +317,7 @@ begin
     if pipe[t].busy & pipe[t].request & !granted then
       pipe[t].request := false;
       pipe[t].dividing := true;
-      pipe[t].divleft := 6;
+      pipe[t].divleft := DIVIDER;
       granted := true;
     endif;
   endfor;
