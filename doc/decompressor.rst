@@ -296,15 +296,56 @@ The divider takes the first candidate's TS. When candidate 3 wins, or
 candidate 2 wins on an inferred TS, the seed is dropped and the row's seed is
 invalid, so the next header without TS bits divides again.
 
-The first hold costs cycles only where a header with scaled TS bits follows,
-within two headers of its context, a header whose TS_SCALED has to come from
-the divider: an IR or IR-DYN that starts a flow or changes TS or stride, a
-header with unscaled TS bits, or a header whose reference lost its seed. The
-quotient of 32 by 16 bits takes 16 radix-4 digits, three a cycle at most, and
-the next header of the context decodes in D4 four cycles after the grant in
-D3. Such a header is held up to four cycles and leaves at most 12 cycles after
-its acceptance. Repetitions of an IR or IR-DYN that continue the reference,
-and every header without TS bits, are never held.
+The first hold costs cycles only where a header of the UO-1 or UOR-2 family
+follows, within two headers of its context, a header whose TS_SCALED has to
+come from the divider: an IR or IR-DYN that starts a flow or changes TS or
+stride, a header with unscaled TS bits, or a header whose reference lost its
+seed. The family is told from the packet type in D1, so a UOR-2 with unscaled
+TS bits is held as well. A quotient is at the queue head 6 cycles after its
+grant, while the next header of the context reaches D4 3 cycles after a grant
+in D3 and 1 cycle after a grant in D5. The held header is released in the
+cycle its seed reaches the queue head, and the holds add up where it owns a
+division itself, as a UOR-2 with unscaled bits behind a reseed does. The
+rate run measures first outputs up to 21 cycles after acceptance and up to 17
+in counterexample P16, and the pipeline model finds more than 17
+(section 12 and the design specification, section 14). Repetitions of an IR
+or IR-DYN that continue the reference, and every header without TS bits, are
+never held.
+
+7.1 Limits of the seed path
+---------------------------
+
+A header with scaled bits decodes them in D4 against the low k bits of the
+older header's quotient, and its verdict in D5 needs the TS that they give,
+because the CRC covers it. A divider that produces digits by recurrence gives
+the most significant digits first, so the low bits that the decoding needs
+are the last to be known, and no part of the decoding can start earlier. Two
+redesigns were worked through, and neither removes the holds at this clock.
+
+- A shorter divider. The pipeline model meets the limit of 12 cycles only
+  when a quotient is at the queue head 3 cycles after its grant. With 4
+  cycles it misses the limit, with 5 it finds more than 13, and with the 6
+  cycles of this design more than 17. Three cycles need more than five
+  radix-4 digits in a stage, and a stage of three digits already arrives at
+  1,138 ps (section 3). Even then a header behind a grant in D5 is held,
+  since it decodes one cycle after that grant.
+- A late verdict. A header that carries its raw TS bits past D5 and takes
+  its verdict once the quotient is in cannot hand a decided row to the next
+  header of its context, because the winning candidate, the state and the
+  failure count all follow from the CRC. The next header is then held
+  instead, for as long.
+
+Some streams cannot be taken at 2 cycles per header by any divider that
+needs more than one cycle. A header with unscaled TS bits decodes them
+against the TS of the header before it, and the next header with scaled bits
+needs the quotient of the result. In a stream that alternates the two on one
+context, each pair of headers holds a decoding (D4), a division and a
+decoding with its verdict (D4 and D5) in one chain, against 4 cycles at the
+required rate. A quotient from a reciprocal of the stride kept in the context
+would take about one cycle, but a new stride needs its own reciprocal, which
+is itself a division, so a header with scaled bits right after a stride
+change would still be held. The holds of this section therefore stay, and
+the rate and latency misses stand (design specification, section 6.6).
 
 8 Feedback
 ==========
@@ -387,18 +428,20 @@ testbench, with random source gaps and sink stalls, together with three
 streams of its own: contexts interleaved, the design cases, and IR repetitions
 and refreshes followed at once by scaled headers. The bench's rate run, with
 the source always valid and the sink always ready, measures the figures
-below. Every case takes exactly 2 cycles per header except the streams that
-hold a scaled header for a seed (section 7).
+below in sign-off's bench check. Every case takes exactly 2 cycles per header
+except the streams that hold a header for a seed (section 7).
 
 ========================  ====================  ==========================
 Stream                    Cycles per header     Note
 ========================  ====================  ==========================
 dcp_errors                2.045                 88 headers
 design cases              2.426                 61 headers
+counterexample P16        2.267                 60 headers, up to 17 cycles
+seed stream               4.387                 31 headers, up to 19 cycles
 other cases               2.000
 ========================  ====================  ==========================
 
-The latest first output over the run's 748 decompressor headers comes 21
+The latest first output over the run's 930 decompressor headers comes 21
 cycles after acceptance, against the limit of 12.
 
 The results of the synthesis of section 3 are listed below.

@@ -21,8 +21,10 @@ Each direction accepts one header every 2 core cycles, back-to-back headers on
 one context included. The compressor returns its first output beat 10 cycles
 after acceptance and the decompressor 7 cycles after it. A decompressor header
 that waits for a timestamp seed was seen to leave up to 21 cycles after
-acceptance in the bench's rate run, and the pipeline model finds 14, over the
-limit of 12 (section 6.6). The block is one flat level in ASAP7 with a window
+acceptance in the bench's rate run, and the pipeline model finds more than 17,
+over the limit of 12. At this clock the decompressor cannot keep 2 cycles per
+header on a stream that alternates unscaled and scaled TS bits on one
+context, and the seed path stays as built (section 6.6). The block is one flat level in ASAP7 with a window
 depth (``WINDOW_DEPTH``) of 2 and 10 SRAM macros. It is laid out at 921.6 MHz,
 and a timing ECO on the routed database is to bring it to 952.32 MHz
 (section 13).
@@ -220,6 +222,16 @@ seed, so it is held up to four cycles when it follows, within two headers of
 its context, a header whose TS_SCALED has to come from the divider. The cases
 and the merge rules are given in ROHC engine: decompressor, section 7.
 
+Neither a shorter divider nor a verdict taken after the quotient removes
+these holds. The pipeline model meets the latency limit only with a quotient
+3 cycles after its grant, which needs more than five radix-4 digits a stage
+against the three of section 9.2. A late verdict leaves the next header of the context
+without a decided row, so that header is held instead. A stream that
+alternates unscaled and scaled TS bits on one context chains a decoding, a
+division and a second decoding with its verdict for every two headers, which
+fits in 4 cycles only with a quotient in one cycle. The reasoning is given in
+ROHC engine: decompressor, section 7.1.
+
 6.6 Rate and latency
 --------------------
 
@@ -231,7 +243,7 @@ the limit of 12 cycles.
 Direction      Stages      Nominal  Worst                                      Limit
 =============  ==========  =======  =========================================  =====
 compressor     C0 to C12   10       10                                         12
-decompressor   D0 to D9    7        21 in the bench, 14 in the model           12
+decompressor   D0 to D9    7        21 in the bench, 18 or 19 in the model     12
 =============  ==========  =======  =========================================  =====
 
 The nominal figures and the rate come from the bench's workload run, which
@@ -239,11 +251,13 @@ prints 2.000 cycles per header and latencies of 10 and 7 cycles. The
 decompressor takes exactly 2 cycles per header on every test case, except on
 streams in which a header that needs a real division is followed within two
 headers of its context by a scaled header. The bench's rate run then
-measures 2.045 cycles per header on the dcp_errors case and 2.426 on its
-stream of the design cases, and a latest first output 21 cycles after
-acceptance (ROHC engine: decompressor, section 12). The decompressor's
-pipeline model finds a first output 14 cycles after acceptance, which is over
-the limit and stands as a miss (section 14).
+measures 2.045 cycles per header on the dcp_errors case, 2.426 on its
+stream of the design cases and 4.387 on its seed stream, and a latest first
+output 21 cycles after acceptance (ROHC engine: decompressor, section 12).
+The decompressor's pipeline model finds a first output more than 17 cycles
+after acceptance and none after 19, which is over the limit and stands as a
+miss (section 14). These misses follow from the divider's latency, and no
+arrangement of the seed path removes them at this clock (section 6.5).
 
 7 Memories
 ==========
@@ -695,7 +709,9 @@ older header of its context, that no feedback word is lost, that a quotient is
 stored with the stride it was divided by and is in before a row or a TS field
 needs it, that the valid bit follows invalidation, and that the first output
 beat leaves within 12 cycles. The message model and the compressor's pipeline
-model pass. The decompressor's pipeline model fails on latency alone.
+model pass. The decompressor's pipeline model fails on latency alone. It
+finds a first output more than 17 cycles after acceptance, and it passes with
+a limit of 19.
 
 The models found these faults.
 
@@ -717,11 +733,19 @@ The models found these faults.
   header's update. Stale headers now forward to younger stale headers. The
   RTL does the same, because a header takes its forwarding sources in C1 and
   keeps them when they turn stale later (ROHC engine: compressor, section 8).
-- The decompressor's first output can leave 14 cycles after acceptance, when a
-  header with scaled TS bits waits before D4 for the seed of an older header
-  of its context and an older owner of a division is also held in D9 for its
-  result. This stands as a miss against the limit of 12. The bench's
-  directed case for it passes within 12 cycles (section 6.6).
+- The decompressor's first output leaves late when a header of the UO-1 or
+  UOR-2 family waits before D4 for the seed of an older header of its
+  context. A reseed, a UOR-2 with unscaled TS bits and a UO-1 in a row wait
+  twice (P16). This stands as a miss against the limit of 12, in the bench
+  (up to 21 cycles) and in the model (more than 17).
+- The decompressor's model first counted waited cycles only up to 7, so it
+  could show no first output later than 14 cycles, and it held only headers
+  with scaled bits, where the RTL holds every UOR-2. Both now follow the RTL,
+  and the worst case went from 14 to more than 17.
+- With the quotient 3 cycles after its grant (DIVIDER 3) the decompressor's
+  model meets the limit of 12, with 4 it misses it, and with 5 it finds more
+  than 13. A divider of 3 cycles does not fit this clock (section 9.2), so
+  no shorter seed path was built.
 
 The following had to be decided while writing the models, and the sections
 above follow them.
@@ -763,7 +787,8 @@ stages and writes   C0 to C9 with write-back in   C0 to C12, writes in C6 and   
                     C5, D0 to D7 with write-back  C12, D0 to D9, writes in D7   read, so reads and writes use different slot
                     in D5                         and D9                        phases (design review, case 5).
 latency             10 and 8 cycles               10 and 7 cycles, 21 worst     Section 6.6.
-                                                  seen, 14 in the model
+                                                  seen, 18 or 19 in the
+                                                  model
 clock tree          BUFx12 tree, about 300 ps     SLVT buffers, 302 ps in       LVT buffers gave 416 ps in run 1, over the cap of
                     (estimate)                    run 14                        350 ps.
 macro clock lead    50 ps                         17.8 to 47.1 ps at FF, 33.5   The tap is the point of the tree whose arrival

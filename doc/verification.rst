@@ -23,8 +23,8 @@ judges coverage and mutants (section 5).
 All eleven bench runs pass on the RTL, both in the project's simulation and in
 sign-off's bench check, with the known misses of section 2 left out. The
 message model and the compressor's pipeline model pass, and the
-decompressor's pipeline model fails on its latency (P15), which stands as a
-miss. On the final base (layout run 14, sign-off run 4) sign-off passes the
+decompressor's pipeline model fails on its latency (P15, P16), with a first
+output more than 17 cycles after acceptance, which stands as a miss. On the final base (layout run 14, sign-off run 4) sign-off passes the
 bench on the RTL, gate-level simulation on the synthesized and the final
 netlist, coverage, mutants and equivalence, and the project's scan shift and
 four-state reset checks run on the routed netlist (section 5). The status
@@ -113,7 +113,10 @@ rate           Every case of ``tests/cases/`` on both directions with the       
                built by the bench for the decompressor's design cases 1, 2
                and 4, three contexts in turn (case 5), IR repetitions and
                reseeds followed at once by scaled TS bits, model
-               counterexample P15, and the compressor's cases (case 3, SN
+               counterexamples P15 and P16, a seed stream on one context
+               (reseed, unscaled TS bits, two unscaled headers in a row and
+               a new stride, each followed at once by scaled bits), and the
+               compressor's cases (case 3, SN
                and TS jumps, TTL, PT and RND changes, a new flow) held back
                and then sent to the decompressor at full rate. Each stream
                must keep 2.000 cycles per header in each direction. It prints
@@ -158,10 +161,21 @@ Run             Check                                                Specificati
 rate, every     A decompressor header with scaled TS bits is held    design specification,
 run             for the seed of an older header of its context, so   section 6.6
                 the streams that reseed take more than 2 cycles per
-                header (dcp_errors 2.045, design cases 2.426) and
-                the held headers leave up to 21 cycles after their
-                acceptance (13 in P15, 15 in the errors run).
+                header (dcp_errors 2.045, design cases 2.426, P16
+                2.267, seed stream 4.387) and the held headers leave
+                up to 21 cycles after their acceptance (13 in P15, 17
+                in P16, 19 in the seed stream, 15 in the errors
+                run). ROHC engine: decompressor, section 7.1 gives
+                why the seed path cannot remove these holds at this
+                clock.
 ==============  ===================================================  ===========================
+
+In the project's four-state simulator the rate run also fails on the RTL, at
+design case 5 on context 245. An IR on a context that was never written
+compares its SN and TS with the macro's unknown row to see whether it
+continues the reference, and the unknown result drops its seed, so the UO-1
+behind it fails its CRC. Sign-off's bench check and the simulator in
+two-state mode pass the run. The RTL was not changed for it.
 
 3 Model counterexamples as tests
 ================================
@@ -218,6 +232,11 @@ P15    First output 13 cycles after acceptance (a miss):     After an idle gap o
        a header with unscaled TS bits holds in D5 for its    UOR-2 with 13 unscaled TS bits, then UO-1 with
        own division while the header behind it waits for     scaled bits and UO-0 at once: first output
        the seed                                              within 12 cycles, 2 cycles per header
+P16    First output later than 17 cycles (a miss): a UOR-2   IR-DYN that reseeds, UOR-2 with unscaled TS      rate
+       with unscaled TS bits waits for the seed of a         bits and UO-1 with scaled bits, the second and
+       reseed, and the UO-1 behind it for the UOR-2's own    third 0 to 4 idle cycles after the one before,
+       seed (found once the model held every UOR-2 and       then UO-0: first output within 12 cycles, 2
+       counted waits past 7)                                 cycles per header (17 and 2.267 on the RTL)
 =====  ====================================================  ===============================================  =============
 
 4 Murphi models
@@ -230,25 +249,35 @@ pipeline and 8 in the decompressor's). The compressor's pipeline runs with one
 context and one feedback word, the decompressor's with two contexts, to stay
 inside the time limit. The results below are from this machine with 4
 threads. Where a run fails, the states explored before the first error vary
-with the threads.
+with the threads. A header's waited cycles are kept up to the first miss of
+the limit, so a run with a higher limit shows how late the worst first output
+is, and the constant DIVIDER sets the cycles from a decompressor grant to its
+quotient.
 
 ===================  ============================================  ==========  ======  ==============
 Model                Checks                                        States      Time    Status
 ===================  ============================================  ==========  ======  ==============
-messages             header delivered equals header sent, NC and   6,194,438   36 s    run, pass
+messages             header delivered equals header sent, NC and   6,194,438   58 s    run, pass
                      SC rules, O-mode UO-0 never fails in FC,
                      SO in O-mode only after an ACK, no
                      deadlock, context can always be
                      synchronized again
-pipeline_cmp         no read meets a write, window and state       1,332,742   36 s    run, pass
+pipeline_cmp         no read meets a write, window and state       1,389,418   58 s    run, pass
                      carry the older update, no feedback lost,
                      quotient with its stride and in time,
                      invalidation kept
-pipeline_dcp         as above for the decompressor, seed holds,    0.4 to 1.1  16 to   run, fails
-                     first output within 12 cycles                 million     47 s    (P15)
-pipeline_dcp at 14   the same with a limit of 14 cycles, to show   3,454,344   254 s   run once, pass
+pipeline_dcp         as above for the decompressor, seed holds,    1,400,810   108 s   run, fails
+                     first output within 12 cycles                                     (P15, P16)
+pipeline_dcp at 17   the same with a limit of 17 cycles            872,216     42 s    run once, fails
+pipeline_dcp at 18   the same with a limit of 18 cycles            n/a         300 s   run once, over
+                                                                                       the time limit
+pipeline_dcp at 19   the same with a limit of 19 cycles, to show   3,616,708   273 s   run once, pass
                      that nothing else fails
-planted faults       21 faults, each found                         n/a         4 min   run, pass
+DIVIDER 3, 4, 5      the decompressor's model with its quotient    2,014,636,  194 s,  run once: pass
+                     3, 4 or 5 cycles after the grant, limits of   885,111,    73 s,   at 12, fails
+                     12, 12 and 13 cycles                          953,132     65 s    at 12 and 13
+planted faults       21 faults, each found, the decompressor's     n/a         408 s   run, pass
+                     at a limit of 19 cycles
 ===================  ============================================  ==========  ======  ==============
 
 The message model leaves out IP-ID, TS, the static fields beyond one version
