@@ -303,8 +303,8 @@ stride, a header with unscaled TS bits, or a header whose reference lost its
 seed. The family is told from the packet type in D1, so a UOR-2 with unscaled
 TS bits is held as well. A quotient is at the queue head 6 cycles after its
 grant, while the next header of the context reaches D4 3 cycles after a grant
-in D3 and 1 cycle after a grant in D5. The held header is released in the
-cycle its seed reaches the queue head, and the holds add up where it owns a
+in D3 and 1 cycle after a grant in D5. The held header enters D4 as its seed
+reaches the queue head, and the holds add up where it owns a
 division itself, as a UOR-2 with unscaled bits behind a reseed does. The
 rate run measures first outputs up to 21 cycles after acceptance and up to 17
 in counterexample P16, and the pipeline model finds more than 17
@@ -333,7 +333,7 @@ redesigns were worked through, and neither removes the holds at this clock.
   its verdict once the quotient is in cannot hand a decided row to the next
   header of its context, because the winning candidate, the state and the
   failure count all follow from the CRC. The next header is then held
-  instead, for as long.
+  instead.
 
 Some streams cannot be taken at 2 cycles per header by any divider that
 needs more than one cycle. A header with unscaled TS bits decodes them
@@ -342,9 +342,9 @@ needs the quotient of the result. In a stream that alternates the two on one
 context, each pair of headers holds a decoding (D4), a division and a
 decoding with its verdict (D4 and D5) in one chain, against 4 cycles at the
 required rate. A quotient from a reciprocal of the stride kept in the context
-would take about one cycle, but a new stride needs its own reciprocal, which
+would take about one cycle (estimate), but a new stride needs its own reciprocal, which
 is itself a division, so a header with scaled bits right after a stride
-change would still be held. The holds of this section therefore stay, and
+change would still be held. The holds of section 7 therefore stay, and
 the rate and latency misses stand (design specification, section 6.6).
 
 8 Feedback

@@ -24,8 +24,9 @@ that waits for a timestamp seed was seen to leave up to 21 cycles after
 acceptance in the bench's rate run, and the pipeline model finds more than 17,
 over the limit of 12. At this clock the decompressor cannot keep 2 cycles per
 header on a stream that alternates unscaled and scaled TS bits on one
-context, and the seed path stays as built (section 6.6). The block is one flat level in ASAP7 with a window
-depth (``WINDOW_DEPTH``) of 2 and 10 SRAM macros. It is laid out at 921.6 MHz,
+context, and the seed path stays as built (section 6.6). The block is one
+flat level in ASAP7 with a window depth (``WINDOW_DEPTH``) of 2 and 10 SRAM
+macros. It is laid out at 921.6 MHz,
 and a timing ECO on the routed database is to bring it to 952.32 MHz
 (section 13).
 
@@ -216,17 +217,18 @@ quotient lands.
 
 The decompressor's divider has six stages of 2, 3, 3, 3, 3 and 2 digits, and
 its result returns six cycles after the grant. The decompressor keeps the last
-full TS (TS_REF), so a header without TS bits needs no seed. A header with
-scaled TS bits enters D4 only when no older header of its context awaits a
-seed, so it is held up to four cycles when it follows, within two headers of
-its context, a header whose TS_SCALED has to come from the divider. The cases
+full TS (TS_REF), so a header without TS bits needs no seed. A header of the
+UO-1 or UOR-2 family, which may carry scaled TS bits, enters D4 only when no
+older header of its context awaits a seed. It is held when it follows, within
+two headers of its context, a header whose TS_SCALED has to come from the
+divider, until that seed is at the queue head. The cases
 and the merge rules are given in ROHC engine: decompressor, section 7.
 
 Neither a shorter divider nor a verdict taken after the quotient removes
 these holds. The pipeline model meets the latency limit only with a quotient
 3 cycles after its grant, which needs more than five radix-4 digits a stage
-against the three of section 9.2. A late verdict leaves the next header of the context
-without a decided row, so that header is held instead. A stream that
+against the three of section 9.2. A late verdict leaves the next header of the
+context without a decided row, so that header is held instead. A stream that
 alternates unscaled and scaled TS bits on one context chains a decoding, a
 division and a second decoding with its verdict for every two headers, which
 fits in 4 cycles only with a quotient in one cycle. The reasoning is given in
@@ -250,7 +252,7 @@ The nominal figures and the rate come from the bench's workload run, which
 prints 2.000 cycles per header and latencies of 10 and 7 cycles. The
 decompressor takes exactly 2 cycles per header on every test case, except on
 streams in which a header that needs a real division is followed within two
-headers of its context by a scaled header. The bench's rate run then
+headers of its context by a header of the UO-1 or UOR-2 family. The bench's rate run then
 measures 2.045 cycles per header on the dcp_errors case, 2.426 on its
 stream of the design cases and 4.387 on its seed stream, and a latest first
 output 21 cycles after acceptance (ROHC engine: decompressor, section 12).
