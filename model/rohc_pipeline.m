@@ -28,7 +28,7 @@ const
   FEEDBACKS : 2;          -- feedback words delivered in one run
   STALLS    : 2;          -- cycles of output backpressure in one run
   LATENCY   : 12;         -- first output cycle after acceptance, at most
-  DIVIDER   : 6;          -- decompressor: cycles from a grant to its quotient
+  DIVIDER   : 6;          -- cycles from a decompressor grant to its quotient
   LAST      : 12;         -- last stage index of the longer pipeline
 
 type
