@@ -257,17 +257,17 @@ quotient.
 ===================  ============================================  ==========  ======  ==============
 Model                Checks                                        States      Time    Status
 ===================  ============================================  ==========  ======  ==============
-messages             header delivered equals header sent, NC and   6,194,438   58 s    run, pass
+messages             header delivered equals header sent, NC and   6,194,438   43 s    run, pass
                      SC rules, O-mode UO-0 never fails in FC,
                      SO in O-mode only after an ACK, no
                      deadlock, context can always be
                      synchronized again
-pipeline_cmp         no read meets a write, window and state       1,389,418   58 s    run, pass
+pipeline_cmp         no read meets a write, window and state       1,389,418   38 s    run, pass
                      carry the older update, no feedback lost,
                      quotient with its stride and in time,
                      invalidation kept
-pipeline_dcp         as above for the decompressor, seed holds,    1,400,810   108 s   run, fails
-                     first output within 12 cycles                                     (P15, P16)
+pipeline_dcp         as above for the decompressor, seed holds,    1.1 to 1.4  56 to   run, fails
+                     first output within 12 cycles                 million     108 s   (P15, P16)
 pipeline_dcp at 17   the same with a limit of 17 cycles            872,216     42 s    run once, fails
 pipeline_dcp at 18   the same with a limit of 18 cycles            n/a         300 s   run once, over
                                                                                        the time limit
@@ -304,7 +304,10 @@ round E3 on it the 952.32 MHz revision.
    * - bench on RTL
      - every run of section 2 ends with BENCH PASS
      - passed, in sign-off's bench check with the workload figures above
-       (sign-off runs 4 and 5, and CI at commit 8917c00)
+       (sign-off runs 4 and 5, and CI at commit 8917c00), and again with
+       counterexample P16 and the seed stream in the rate run (15 of 15
+       items, the rate run's worst decompressor stream at 4.387 cycles per
+       header)
    * - gate-level simulation
      - every run passes on the synthesized and on the final netlist, from
        three random start states and from all ones, for the base and for the
