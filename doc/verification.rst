@@ -162,12 +162,12 @@ rate, every     A decompressor header with scaled TS bits is held    design spec
 run             for the seed of an older header of its context, so   section 6.6
                 the streams that reseed take more than 2 cycles per
                 header (dcp_errors 2.045, design cases 2.426, P16
-                2.267, seed stream 4.387) and the held headers leave
-                up to 21 cycles after their acceptance (13 in P15, 17
-                in P16, 19 in the seed stream, 15 in the errors
-                run). ROHC engine: decompressor, section 7.1 gives
-                why the seed path cannot remove these holds at this
-                clock.
+                2.267, seed stream 4.387) and the held headers
+                leave up to 21 cycles after their acceptance (13 in
+                P15, 17 in P16, 19 in the seed stream, 15 in the
+                errors run). ROHC engine: decompressor, section 7.1
+                gives why the seed path cannot remove these holds
+                at this clock.
 ==============  ===================================================  ===========================
 
 In the project's four-state simulator the rate run also fails on the RTL, at
