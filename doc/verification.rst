@@ -316,12 +316,14 @@ round E3 on it the 952.32 MHz revision.
        round E3 (sign-off run 5)
    * - coverage
      - all runs together reach 90% of lines and of branches
-     - passed: 98.4% of lines and 97.0% of branches (sign-off run 4)
+     - passed: 98.4% of lines and 97.0% of branches (sign-off run 4, and
+       again with counterexample P16 and the seed stream in the bench)
    * - mutants
      - 26 of 30 mutants over all modules and 14 of 20 in control logic make
        some run fail or hang, and every run passes without one
      - passed: 26 of 30 and 19 of 20 (sign-off run 4 and CI at commit
-       8917c00). Of the four survivors over all
+       8917c00, and again with counterexample P16 and the seed stream in
+       the bench, with the same survivors). Of the four survivors over all
        modules, three need a TS_SCALED distance that a window of depth 2
        never reaches (k of 12 in the TS sizing, a 3-octet TS field, and
        quotient bit 29 of the divider), and one changes TS_SCALED only while
