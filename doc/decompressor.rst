@@ -345,7 +345,8 @@ required rate. A quotient from a reciprocal of the stride kept in the context
 would take about one cycle (estimate), but a new stride needs its own reciprocal, which
 is itself a division, so a header with scaled bits right after a stride
 change would still be held. The holds of section 7 therefore stay, and
-the rate and latency misses stand (design specification, section 6.6).
+the rate and latency misses stand (design specification, section 6.6). The
+reciprocal design was not built or modelled.
 
 8 Feedback
 ==========

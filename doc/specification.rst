@@ -22,9 +22,8 @@ one context included. The compressor returns its first output beat 10 cycles
 after acceptance and the decompressor 7 cycles after it. A decompressor header
 that waits for a timestamp seed was seen to leave up to 21 cycles after
 acceptance in the bench's rate run, and the pipeline model finds more than 17,
-over the limit of 12. At this clock the decompressor cannot keep 2 cycles per
-header on a stream that alternates unscaled and scaled TS bits on one
-context, and the seed path stays as built (section 6.6). The block is one
+over the limit of 12. The seed path stays as built, because the alternatives
+worked through for it do not remove every hold at this clock (section 6.5). The block is one
 flat level in ASAP7 with a window depth (``WINDOW_DEPTH``) of 2 and 10 SRAM
 macros. It is laid out at 921.6 MHz,
 and a timing ECO on the routed database is to bring it to 952.32 MHz
@@ -258,8 +257,8 @@ stream of the design cases and 4.387 on its seed stream, and a latest first
 output 21 cycles after acceptance (ROHC engine: decompressor, section 12).
 The decompressor's pipeline model finds a first output more than 17 cycles
 after acceptance and none after 19, which is over the limit and stands as a
-miss (section 14). These misses follow from the divider's latency, and no
-arrangement of the seed path removes them at this clock (section 6.5).
+miss (section 14). These misses follow from the divider's latency
+(section 6.5).
 
 7 Memories
 ==========

@@ -166,8 +166,8 @@ run             for the seed of an older header of its context, so   section 6.6
                 leave up to 21 cycles after their acceptance (13 in
                 P15, 17 in P16, 19 in the seed stream, 15 in the
                 errors run). ROHC engine: decompressor, section 7.1
-                gives why the seed path cannot remove these holds
-                at this clock.
+                gives the alternatives worked through for the seed
+                path.
 ==============  ===================================================  ===========================
 
 In the project's four-state simulator the rate run also fails on the RTL, at
