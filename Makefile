@@ -300,7 +300,7 @@ vt-share: $(B)/6_final.def
 # The ECO starts from the base's routed database and writes its own folder;
 # the base's RTL, scripts and database stay as they are.
 E           := $(BUILD)/$(DESIGN_TOP)_eco
-ECO_PERIODS := CORE_PERIOD_PS=1050.067 AXI_PERIOD_PS=2100.134
+ECO_PERIODS := CORE_PERIOD_PS=1050.06 AXI_PERIOD_PS=2100.12
 
 eco: $(E)/6_final.gds
 

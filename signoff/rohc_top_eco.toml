@@ -17,12 +17,13 @@ gds   = "build/rohc_top_eco/6_final.gds"
 # ------------------------------------------------------------------------------
 
 # clk at 952.32 MHz (31 times 30.72 MHz, 1050.0672 ps), constrained at
-# 1050.067 ps, and aclk at half of it; every port budget keeps its share of
-# the period.
+# 1050.06 ps, and aclk at half of it; every port budget keeps its share of
+# the period. The command reads the period to six digits, so 1050.067 ps
+# would be taken as 1050.07 ps and break the goal below.
 [[mode]]
 name = "func"
 sdc  = ["constraints/rohc_top_func.sdc"]
-vars = { CORE_PERIOD_PS = "1050.067", AXI_PERIOD_PS = "2100.134" }
+vars = { CORE_PERIOD_PS = "1050.06", AXI_PERIOD_PS = "2100.12" }
 
 [[mode]]
 name = "shift"
@@ -55,4 +56,4 @@ max = 0.05
 # ------------------------------------------------------------------------------
 
 [power]
-workload = "test=workload +period_ns=1.050067"
+workload = "test=workload +period_ns=1.05006"
