@@ -469,7 +469,7 @@ final, extracted parasitics        +25.5 ps      +32.1 ps     +11.8 ps
 Every setup and hold check of the functional mode therefore passes at
 1085.069 ps in the flow. The routed FF figure is from a session with both
 corners loaded, and the final one from FF alone. The sign-off command's own
-figures are in the run records. The ECO clock of 1050.067 ps takes 35 ps from
+figures are in the run records. The ECO clock of 1050.06 ps takes 35 ps from
 every path, so the base's worst paths miss it by about 10 ps before the ECO
 (section 13).
 
@@ -639,15 +639,15 @@ outputs reset the logic behind them, which ATPG controls.
 
 After netlist freeze the core clock is to rise to 952.32 MHz (31 times the
 reference, 1050.0672 ps, +3.3%) and ``aclk`` to 476.16 MHz. The constraints
-use 1050.067 ps and 2100.134 ps.
-The
-ECO rounds work on the base's routed database. The RTL, function, outline,
-pins, macros, power grid and clock-tree topology are frozen, and clock buffers
-may only be resized. Sizing, Vt swaps, buffering, cloning and moves may touch
-at most 5% of the base's standard-cell instances over all rounds. The port
-budgets keep their shares of the period (section 9.3), because the
-constraints take both periods from the environment and derive every budget
-from them. Each round is proved equivalent to the frozen RTL.
+use 1050.06 ps and 2100.12 ps, because the sign-off command reads a period to
+six digits and takes 1050.067 ps as 1050.07 ps. The ECO rounds work on the
+base's routed database. The RTL, function, outline, pins, macros, power grid
+and clock-tree topology are frozen, and clock buffers may only be resized.
+Sizing, Vt swaps, buffering, cloning and moves may touch at most 5% of the
+base's standard-cell instances over all rounds. The port budgets keep their
+shares of the period (section 9.3), because the constraints take both periods
+from the environment and derive every budget from them. Each round is proved
+equivalent to the frozen RTL.
 
 A round (``make eco``, ``flow/eco.tcl``) reads the base's final database with
 the faster periods and extracts its wires. It holds every clock net and the
@@ -657,17 +657,16 @@ that miss 10 ps at FF. The unchanged cells are locked while the new and
 resized ones are legalized, and the nets of every changed cell are routed
 again. The hold pass at FF alone and the finish stage of the base follow.
 Round 1 on run 14, the base in the frozen outline (round E3 of the run
-records), gave the figures below. It ran at 1050.069 ps, which is 1.8 fs
-longer than the period of 952.32 MHz. Its sign-off run failed the goal on the
-period, whose bound held the same rounded value and was not met by the figure
-as computed. The clocks of the revision are now 1050.067 ps and 2100.134 ps,
-the goal is the period of 952.32 MHz, and round E3 must be made again.
+records), gave the figures below. It ran first at 1050.069 ps, 1.8 fs longer
+than the period of 952.32 MHz, and then at 1050.067 ps, which the sign-off
+command reads as 1050.07 ps, and both sign-off runs failed the goal on the
+period alone. At 1050.06 ps the round gives the same cells and figures.
 
 ==================================  ==============  ==============
 Figure (flow reports)               Base at ECO     After round 1
 ==================================  ==============  ==============
-SS setup, 1050.069 ps               -9.5 ps         +20.0 ps
-SS setup TNS                        -85.2 ps        0
+SS setup, 1050.06 ps                -9.5 ps         +20.0 ps
+SS setup TNS                        -85.4 ps        0
 FF hold, FF alone                   +11.8 ps        +10.2 ps
 cells resized                       --              69
 cells swapped to another Vt         --              203

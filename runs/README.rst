@@ -11,7 +11,8 @@ ROHC engine: run table
 
 Every layout run of ``rohc_top`` that decided something is listed below. The
 slacks are the flow's own reports at the slow corner (SS) with OCV and
-uncertainty, at 1085.069 ps (the ECO rounds at 1050.069 ps), and the hold figure is
+uncertainty, at 1085.069 ps (the ECO rounds at 1050.069 ps, and round E3
+again at 1050.06 ps with the same figures), and the hold figure is
 the worse of SS and FF. Overflow is the number of global-route edges over the
 adjusted capacity (from run 7 on, all of them with free tracks left), and DRC
 is the router's count after detailed routing. Area is the standard-cell area
@@ -62,6 +63,10 @@ records.
   round E3 (sign-off run 5), both from clean checkouts
 * handoff2.rst: both revisions' hand-off views of run 14 and round E3, read
   back in a modem-side top
+* signoff5.rst: full sign-off runs on round E3 at the corrected clocks
+  (sign-off runs 6 and 7), and the base's run at the release commit
+* handoff3.rst: the hand-off views again with the revision at the corrected
+  clocks
 * handoff1.rst: both revisions' hand-off views, read back in a modem-side top
 * run11_14.rst: cut rules of the grid, scan chains ordered by clock leaf,
   stack cuts taken out beside the cells' own V1, and the frozen outline
