@@ -255,7 +255,7 @@ a typical-corner view only, so paths through it are estimates.
 =================
 
 The figures below come from run 14, the base at 921.6 MHz, and from ECO round
-E3 on it, and from the sign-off runs on both (sign-off runs 4 and 5 of the
+E3 on it, and from the sign-off runs on both (sign-off runs 4 and 7 of the
 run records).
 
 ============================  =================================================
@@ -267,13 +267,12 @@ Standard cells                143,487 (fill, tap and decap left out); 143,494
 SRAM macros                   10 fakeram_256x128 in one row along the south edge
 Utilization                   52.2% at the floorplan
 Clock insertion delay         section 2, both revisions
-Worst setup slack (sign-off)  +31.7 ps at 921.6 MHz, +24.7 ps at 1050.069 ps
+Worst setup slack (sign-off)  +31.7 ps at 921.6 MHz, +24.7 ps at 1050.06 ps
 Worst hold slack (sign-off)   +8.1 ps (base), +8.1 ps (ECO), at FF
 Static IR drop (sign-off)     1.42% VDD, 1.13% VSS (base); 1.47%, 1.17% (ECO)
 Power at TT, workload         89.4 mW (base); 91.6 mW (ECO)
 ============================  =================================================
 
 The sign-off command's slack check passes all 36 items (func and shift, SS,
-TT and FF) on both revisions. The revision's figures were made at
-1050.069 ps, 1.8 fs over the period of 952.32 MHz, and are to be made again
-at 1050.067 ps.
+TT and FF) on both revisions. The revision is constrained at 1050.06 ps and
+2100.12 ps, 7 fs and 14 fs below the periods of 952.32 MHz and 476.16 MHz.

@@ -307,7 +307,7 @@ round E3 on it the 952.32 MHz revision.
        (sign-off runs 4 and 5, and CI at commit 8917c00), and again with
        counterexample P16 and the seed stream in the rate run (15 of 15
        items, the rate run's worst decompressor stream at 4.387 cycles per
-       header)
+       header), in sign-off run 7 at commit be58cfc
    * - gate-level simulation
      - every run passes on the synthesized and on the final netlist, from
        three random start states and from all ones, for the base and for the

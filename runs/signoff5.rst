@@ -50,7 +50,42 @@ IR drop 1.47% on VDD at the clock root buffer and 1.17% on VSS, power
 2 Sign-off run 7, 1050.06 ps
 ============================
 
-Run 7 had not ended when this record was written.
+The run ended SIGNOFF PASS after 153 minutes of ``make eco-signoff`` with 8
+jobs, the round, its views, the touch count and the equivalence proof
+included:
+
+::
+
+    PASS  lock, size, grid, design, macros, structure, placement, bench,
+          coverage, crossings, equiv, frozen (6 of 6), parasitics,
+          electrical, slack (36 of 36), corners, lvs, power, ir, routing,
+          gatesim (22 of 22), drc (3 of 3), mutants, rtl, exceptions, clocks,
+          constrained, sdc, goals (7 of 7)
+    N/A   antenna, rebuilt, levels, faults, record
+    figures: period_ns=1.0501 setup_slack_ns=0.024726 hold_slack_ns=0.008143
+             power_mw=91.602 eco_touched_share=0.0019444
+             bench_rate_dcp_cycles_per_header=4.387
+    SIGNOFF PASS rohc_top_eco: 29 passed; not applicable: antenna, rebuilt,
+                 levels, faults, record
+
+The report gives the period figure as 1.05006 ns. The worst items of the
+slack check:
+
+::
+
+    setup/func/SS   +24.7 ps  u_cmp.u_divider.stage_triple[6][0] -> u_cmp.u_divider.quotient[0]
+    hold/func/FF    +8.1 ps   cmp_in_side[31] -> u_cmp.s1_side[31]
+    hold/func/SS    +25.8 ps  u_dcp.s5_rows[33] -> u_dcp.s5_rows[65]
+    output_hold/FF  +53.1 ps  u_axi.axi_bresp[0] -> axi_bresp[0]
+
+The IR check gives 1.47% (10.3 mV) on VDD at the clock root buffer and 1.17%
+(8.18 mV) on VSS in the feedback FIFO, the power check 91.6 mW at TT on the
+workload, coverage 98.4% of lines and 97.0% of branches, and mutants 26 of 30
+and 19 of 20 in control, with the survivors of sign-off run 4. The bench
+check ran the new streams of the rate run (the rate figure 4.387 is the seed
+stream's, a listed miss). The drc check ran its deck on 135 of the 672
+windows and found no marker beyond the rules that stock blocks break.
+``runs/signoff.csv`` holds the revision's rows from this run.
 
 3 The base at the release commit
 ================================
