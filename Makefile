@@ -43,7 +43,7 @@ export DESIGN_TOP PLATFORM_DIR VT_FLAVOURS SDC_FUNC SDC_SHIFT THREADS RTL_FILES 
 export BUILD_DIR := $(B)
 export SYNTH_DIR := $(B)/synth
 
-.PHONY: macro-hold eco eco-clock-report eco-vt-share eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share random-start all synth floorplan place cts route finish views ci-flow signoff-early \
+.PHONY: signoff-base signoff-eco base-checks macro-hold eco eco-checks eco-scan-shift eco-xcheck-netlist eco-clock-report eco-vt-share eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share random-start all synth floorplan place cts route finish views ci-flow signoff-early \
         check-floorplan check-floorplan-bad check-constraints clock-report \
         equiv-synth equiv-placed scan-shift scan-shift-final scan-shift-bad model vectors stress-vectors clean FORCE
 
@@ -376,8 +376,23 @@ eco-views: $(foreach corner,$(VIEW_CORNERS),$(E)/views/$(DESIGN_TOP).$(shell ech
 $(E)/views/$(DESIGN_TOP).%.lib: $(E)/6_final.odb
 	$(call logged,$(ECO_PERIODS) BUILD_DIR=$(E) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) STAGE_IN=$< $(call pnr_run,flow/views.tcl),eco_views_$*)
 
-eco-signoff: eco eco-views eco-touch eco-equiv
+# The project's own checks on the revision's routed netlist
+eco-scan-shift: $(E)/6_final.odb
+	$(call logged,python3 scripts/scan_shift.py --netlist $(E)/6_final.v --top $(DESIGN_TOP) --work $(E)/scan_shift_final,eco_scan_shift)
+	@tail -n 3 $(B)/logs/eco_scan_shift.log
+
+eco-xcheck-netlist: $(E)/6_final.odb
+	scripts/reset_xcheck.sh --netlist $(E)/6_final.v --build $(E)/xcheck_netlist
+
+eco-checks: eco-scan-shift eco-xcheck-netlist eco-vt-share eco-clock-report
+
+signoff-eco: eco eco-views eco-touch eco-equiv
 	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)_eco
+
+eco-signoff:
+	@failed=""; \
+	for step in signoff-eco eco-checks; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff failed in:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off
@@ -389,14 +404,23 @@ picture: $(B)/6_final.gds
 congestion-picture: $(B)/4_cts.odb
 	$(call logged,QT_QPA_PLATFORM=offscreen DEF=$(B)/4_cts.def PNG=$(B)/congestion.png openroad -exit scripts/congestion_picture.tcl,congestion_picture)
 
-# Every result from the RTL to the hand-off views, then the sign-off command
-# and the project's own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Every result of both revisions from the RTL to the hand-off views, then the
+# sign-off command and the project's own checks on each. Every step runs, and
+# the target fails if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 
-signoff: finish views clock-report macro-hold picture congestion-picture
+signoff-base: finish views clock-report macro-hold picture congestion-picture
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
-	$(MAKE) scan-shift scan-shift-final xcheck xcheck-netlist vt-share
+
+base-checks: scan-shift scan-shift-final xcheck xcheck-netlist vt-share
+
+signoff:
+	@failed=""; \
+	for step in signoff-base base-checks signoff-eco eco-checks; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi; \
+	echo "make signoff passed on both revisions"
 
 # ----------------------------------------------------------------------------
 # Model and vectors
