@@ -454,13 +454,17 @@ failure in D5 on the header behind it already sees it.
 9 Invalidation and reset
 ========================
 
-``inv_valid`` clears the valid bits at the end of its cycle and clears the valid
-flag of every row in flight of the context (all contexts with ``inv_all``), in
-every stage from the ingress register to D9. Such a header still takes its
-verdict on the row it holds, and its own output stands, but its write leaves
-the valid bit clear and the younger headers forwarding from it see the context
-invalid. An IR in flight does not revalidate the context. An invalidation in
-the cycle of a D9 write of the same context wins.
+``inv_valid`` clears the valid bits at the end of its cycle and clears the
+valid flag of every row in flight of the context (all contexts with
+``inv_all``), in every stage from the ingress register to D9. The invalidation
+therefore reaches every header of the context whose verdict in D5 comes after
+that cycle. Such a header takes its verdict with the flag clear and is dropped
+with status 2 (section 6, rule 4), and an IR among them passes on its CRC-8 but
+leaves the context invalid. A header whose verdict came in that cycle or
+earlier keeps its output, whether it is still in the egress buffer or has left
+``out_*``. Every header in flight writes the valid bit clear, and the younger
+headers forwarding from it see the context invalid. An invalidation in the
+cycle of a D9 write of the same context wins.
 
 ``rst`` empties the pipeline, the divider, the result queue and the egress
 buffer, clears all valid bits and holds ``in_ready`` and ``out_valid`` low.

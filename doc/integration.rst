@@ -78,7 +78,8 @@ Reset          Effect when asserted alone
                counters return to their reset values. ``cmp_in_ready``, ``dcp_in_ready``,
                ``fb_in_ready`` and every output ``valid`` on ``clk`` are low from the cycle
                the internal reset asserts until it releases. The AXI4-Lite slave keeps
-               running and answers every access with SLVERR.
+               running, and every access that the registers take under the reset
+               answers SLVERR.
 ``aresetn``    The AXI4-Lite channels return to idle. An access in progress gets no
                response, and the master must not wait for one. The configuration,
                the counters, the interrupt and the traffic on ``clk`` are unchanged.
@@ -157,6 +158,10 @@ Counter write and increment in one cycle               The write is kept and the
                                                        lost.
 IRQ_STATUS clear and a source event in one cycle       The bit stays set.
 Any access taken while the core reset is asserted      SLVERR, no effect, read data not defined.
+                                                       An idle slave's registers take an access
+                                                       at the third ``clk`` edge after its last
+                                                       address or data transfer (interface
+                                                       specification, section 8).
 AXI reset during an access                             No response. A write whose address and
                                                        data were both accepted may or may not
                                                        have taken effect. A read has no effect.
@@ -171,7 +176,7 @@ returns a count that is one ``clk`` cycle behind the ports.
 ``axi_irq`` is an active-high level on ``aclk``. It is high while any bit of
 IRQ_STATUS is set with the same bit of IRQ_MASK. A source event sets its bit
 in IRQ_STATUS whatever the mask, and software clears it by writing one to it.
-``axi_irq`` rises within three ``clk`` cycles of the port transfer that sets
+``axi_irq`` rises within four ``clk`` cycles of the port transfer that sets
 the bit. It is cleared by the core reset, which clears IRQ_STATUS
 and IRQ_MASK, and it is kept through an AXI reset.
 

@@ -244,12 +244,24 @@ decompressor, section 9.
        including one still in the ingress register, starts from an invalid
        context and is sent as IR.
    * - INVALIDATE with decompressor headers of that context in flight
-     - Every such header takes its verdict on the row it holds and its own
-       output stands, but it leaves the context invalid, and an IR in flight
-       does not make it valid again. An invalidation in the cycle of a write
-       of the same context wins.
-   * - AXI access while the core reset is asserted
-     - SLVERR, no effect. Read data is not defined.
+     - The invalidation reaches every header of the context whose verdict comes
+       after it. Such a header is judged as on an invalid context, so it is
+       dropped with status 2, and an IR among them passes on its CRC-8 but
+       leaves the context invalid. A header whose verdict came earlier keeps
+       its output, and a header whose result has already left ``dcp_out`` is
+       never reached. No header in flight makes the context valid again. An
+       invalidation in the cycle of a write of the same context wins.
+   * - AXI access against the core reset
+     - The core reset is judged in the ``clk`` cycle in which the registers
+       take the access. That cycle ends at the ``clk`` edge after the
+       ``aclk`` edge that issues the access, and an idle slave issues an
+       access at the ``aclk`` edge after the one at which it holds the
+       address (and the write data). An access taken under the reset answers
+       SLVERR and has no effect, and its read data is not defined. A write
+       whose last address or data transfer is one or two ``clk`` cycles
+       before the ``clk`` edge that releases the internal reset is taken
+       after the release, so it answers OKAY and takes effect. The response
+       and the effect always agree.
    * - AXI reset during an access
      - No response, and the master must not wait for one. The configuration
        and counters are kept. A write whose address and data were both
@@ -258,8 +270,8 @@ decompressor, section 9.
      - Both pipelines are emptied, all 512 contexts become invalid, the
        feedback FIFO and the pending feedback are cleared, and the
        configuration registers, IRQ_STATUS, IRQ_MASK and the counters take
-       their reset values. The AXI4-Lite slave keeps running and answers
-       every access with SLVERR.
+       their reset values. The AXI4-Lite slave keeps running, and every
+       access that the registers take under the reset answers SLVERR.
    * - AXI reset (``aresetn``) alone
      - Only the AXI4-Lite channel state returns to idle. Traffic on ``clk``,
        the configuration, the counters and ``axi_irq`` are unchanged.
