@@ -178,7 +178,9 @@ IRQ_STATUS is set with the same bit of IRQ_MASK. A source event sets its bit
 in IRQ_STATUS whatever the mask, and software clears it by writing one to it.
 ``axi_irq`` rises within four ``clk`` cycles of the port transfer that sets
 the bit. It is cleared by the core reset, which clears IRQ_STATUS
-and IRQ_MASK, and it is kept through an AXI reset.
+and IRQ_MASK, and it is kept through an AXI reset. ``axi_irq`` falls within
+three ``clk`` cycles after the internal core reset asserts, so after a
+two-cycle reset it can still be high in the first cycle after release.
 
 7 Scan
 ======

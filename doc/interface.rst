@@ -121,6 +121,11 @@ Bits     Field
 31:18    length of the received ROHC packet in bytes, header and payload
 =======  =========================================================================
 
+The second beat of a packet must be offered in the cycle after its first beat
+is taken, in which ``dcp_in_ready`` is high. A header whose second beat comes
+later is malformed (status 3) unless the pipeline held it until the beat
+arrived.
+
 5 Decompressor output sideband
 ==============================
 
@@ -138,9 +143,12 @@ Bits     Field
 26:25    repair: 0 none, 1 SN wraparound, 2 previous reference
 29:27    status: 0 rebuilt, 1 CRC failure, 2 no valid context, 3 malformed,
          4 decompressor disabled
-30       context is in O-mode
+30       context is in O-mode (not defined for status 4)
 31       CID form, as received
 =======  =========================================================================
+
+The packet type is not defined for a packet with no octet after its Add-CID
+octet, which is malformed (status 3).
 
 6 Feedback word
 ===============
@@ -167,7 +175,7 @@ A word on ``fb_in`` with a reserved code, a request for R-mode or nonzero bits
 ===========
 
 The AXI4-Lite slave decodes a 12-bit byte address. Accesses are 32 bits wide
-and word aligned, and ``axi_wstrb`` is honoured on read-write registers. The
+and word aligned, and ``axi_wstrb`` is honoured on RW and RW1C registers. The
 registers are listed below. An address that is not listed answers SLVERR.
 
 =======  ===============  ======  ==================================================
@@ -207,7 +215,10 @@ Offset   Name             Access  Fields
 0x148    FB_OUT_DROPPED   RW      feedback words dropped with the FIFO full
 =======  ===============  ======  ==================================================
 
-Counters are 32 bits and wrap. A write replaces a counter's value.
+Counters are 32 bits and wrap. A write replaces a counter's value. IRQ_STATUS
+bits 0 to 3 are set by the events that DCP_CRC_FAIL (repairs included),
+DCP_DROPPED, FB_OUT_DROPPED and FB_IN_REFUSED count. Bits outside the listed
+fields of CONTROL, REPEAT and IRQ_MASK read 0 and ignore writes.
 
 8 Outcomes where requests meet
 ==============================

@@ -207,8 +207,9 @@ U-mode and 2 for O-mode. TS_STRIDE is 1 to 65535, so its SDVL takes 1 to 3
 octets. An IPv4 IR is therefore 39 to 42 octets plus the CID octets, and an
 IPv6 IR 62 to 65 plus the CID octets (67 at most). The decompressor accepts
 RX = 0 (X = 0, TS_STRIDE 0, mode unchanged) and TIS = 1, and treats a nonzero
-list octet, a profile other than 0x01, IR with D = 0, a Mode of 0 or 3, or
-TS_STRIDE above 65535 as malformed.
+list octet, a profile other than 0x01, a Mode of 0 or 3, or TS_STRIDE above
+65535 as malformed. A first octet 0xFC (IR with D = 0) is an unknown type (7),
+and it is not counted.
 
 An IR or IR-DYN longer than 64 octets leaves ``cmp_out`` in two beats: octets 0
 to 63, then the rest. Both beats carry the same sideband apart from the byte
@@ -455,11 +456,11 @@ Each header is classified by the ordered steps below. ``R`` is REPEAT bits 3:0
    g. The compressed packet of section 8.4.
 
 6. Update the context. The window entry is pushed (section 6.1). In state IR
-   or FO the count increases by 1, and when it reaches R the state becomes SO
-   and the count 0. ``ts_left`` decreases when nonzero. ``since_ir`` becomes 0
-   after IR and increases otherwise; ``since_dyn`` becomes 0 after IR or
-   IR-DYN and increases otherwise. The last values and the dynamic fields are
-   replaced by the header's own.
+   or FO the count increases by 1 in both modes, and when it reaches R the
+   state becomes SO and the count 0. ``ts_left`` decreases when nonzero.
+   ``since_ir`` becomes 0 after IR and increases otherwise; ``since_dyn``
+   becomes 0 after IR or IR-DYN and increases otherwise. The last values and
+   the dynamic fields are replaced by the header's own.
 
 The refresh bit leaves the state and the count unchanged apart from step 6.
 
@@ -513,9 +514,9 @@ any    IR passing CRC-8                       FC, failures 0
 NC     any other type                         dropped, status 2
 SC     IR-DYN or UOR-2 family passing         FC, failures 0
 SC     UO-0 or UO-1 family                    dropped, status 2
-SC     failure                                3rd consecutive: NC
+SC     failure                                3rd consecutive: NC, failures 0
 FC     any type passing                       FC, failures 0
-FC     failure                                3rd consecutive: SC
+FC     failure                                3rd consecutive: SC, failures 0
 =====  =====================================  ===================================
 
 A new context and one named by INVALIDATE are in NC with U-mode. The mode of a
@@ -535,11 +536,12 @@ and 5.3.2.2.5).
    against the reference.
 3. Against the previous reference.
 
-The rebuilt header of a candidate takes M from the packet (0 when absent), the
-IP-ID as offset plus SN (byte-swapped when NBO = 0, or the trailing 2 octets
-when RND = 1), TS by section 7.2 and the UDP checksum from the packet (0 when
-the context's checksum is 0). Extension-3 fields replace the context's values
-for that candidate. IR and IR-DYN have one candidate, checked with CRC-8.
+The rebuilt header of a candidate takes M from the packet (0 when absent, and
+the M of extension 3 when rtp = 1), the IP-ID as offset plus SN (byte-swapped
+when NBO = 0, or the trailing 2 octets when RND = 1), TS by section 7.2 and the
+UDP checksum from the packet (0 when the context's checksum is 0). Extension-3
+fields replace the context's values for that candidate. IR and IR-DYN have one
+candidate, checked with CRC-8.
 
 9.3 Reference update
 --------------------
@@ -549,6 +551,9 @@ and the reference takes the decoded header. On success with candidate 3 only the
 reference is replaced, so the reference that failed is discarded. IR and IR-DYN
 set both. The context's dynamic fields, TS_STRIDE and TS_OFFSET are updated
 from the passing header only.
+
+The presence of the trailing UDP checksum changes only with an IR or IR-DYN.
+A compressed header that carries 0x0000 leaves it present.
 
 9.4 Header rebuild
 ------------------

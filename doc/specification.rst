@@ -696,12 +696,16 @@ UOR-2 and IR carry the whole SN, the window holds 2 entries, the compressor
 moves up after 1 packet in U-mode and refreshes with IR every 4 headers, and
 the decompressor moves down after 2 failures in a row. These are the smallest
 sizes at which a late ACK, a lost packet and a refresh meet. The CRC is exact
-over the original header, so a CRC collision is not modelled. The model checks
-that every header delivered is the one sent, that NC delivers only IR and SC
-no UO-0 (RFC 3095, section 5.3.2), that the compressor reaches SO in O-mode
-only after an ACK (section 5.4.1), that a UO-0 sent in O-mode never fails in
-FC, that every message has a defined outcome in every state, and that from
-every reachable state the context can be synchronized again.
+over the original header, so a CRC collision is not modelled. The model's
+compressor moves up in O-mode only on an ACK of a header sent in its present
+state. The model checks that every header delivered is the one sent, that NC
+delivers only IR and SC no UO-0 (RFC 3095, section 5.3.2), that its compressor
+reaches SO in O-mode only after an ACK, that a UO-0 sent in O-mode never fails
+in FC, that every message has a defined outcome in every state, and that from
+every reachable state the context can be synchronized again. The design moves
+up after R headers in both modes (protocol specification, section 8.3), which
+RFC 3095, section 5.4.1, allows. The model leaves that move out in O-mode, so
+its checks of O-mode cover only a compressor that moves up on an ACK.
 
 The pipeline model runs one direction cycle by cycle with up to three headers:
 the slot phase, the reads and writes of the single-port macros, read data that
@@ -759,8 +763,6 @@ above follow them.
 - A pending-feedback entry merges words: the most severe acknowledgement
   (STATIC-NACK over NACK over ACK), the newest SN and the newest mode request.
   A word that arrives in the cycle its entry is cleared stays pending.
-- The compressor in O-mode moves up only on an ACK of a header sent in its
-  present state.
 - An older header awaits a seed from the cycle it asks for a division, so a
   header with scaled TS bits waits for a request that is not yet granted.
 - In U-mode the IR refresh interval must be longer than the packets sent in
