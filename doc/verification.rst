@@ -98,7 +98,10 @@ errors         CRC failures, repair by wraparound and by previous reference,    
                flags (context 253) leave with status 3, and the header
                behind each is rebuilt on the context as it was (section
                6.1). The cases of section 6 on contexts 230, 231 and 233
-               to 237 pass.
+               to 237 pass. RND turned off by extension 3 right after a
+               header with a random IP-ID, repaired or not, rebuilds the
+               IP-ID from that header's offset (contexts 60 to 64, section
+               6).
 ts             TS_SCALED seeds in both directions: a random first TS, a          passed
                silence of more than 15 strides, stride changes, and the cases
                of section 3 on timestamps (P5, P8, P12 to P15). 64 contexts
@@ -685,6 +688,22 @@ header for each of them as the RTL.
   current reference that has lost its seed. As far as the RTL was read,
   only a header that arrives behind a younger one of its context leaves
   such a reference, and no case reaches it.
+
+The faults below were reached through the ports with legal input. Each is
+reached by a directed case in the errors run, which fails on the RTL of
+commit ``bb2676a`` and passes with the fix.
+
+- A compressed header with RND = 1 kept its reference's IP-ID offset, where
+  the protocol specification, sections 7.2 and 9.3, takes the offset of the
+  decoded header, its trailing IP-ID less its SN. When RND returned to 0
+  without IP-ID bits, the IP-ID was rebuilt from an older offset, so the
+  header was dropped or, on a CRC collision, rebuilt wrong. Contexts 60 and
+  61 turn RND on by extension 3 (NBO 1 and 0), send a UO-0 and turn RND off
+  by a UOR-2 without IP-ID bits, back to back. Contexts 62 to 64 turn it off
+  right after a header that the previous reference or the SN wraparound
+  repaired. Every candidate now takes its trailing IP-ID (byte-swapped when
+  NBO = 0) less its own decoded SN, formed for each upper half of the SN
+  before the select, as its IP-ID is.
 
 6.1 Random streams against the reference model
 ----------------------------------------------

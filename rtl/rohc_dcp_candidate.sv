@@ -111,13 +111,14 @@ module rohc_dcp_candidate
   // IP-ID offset and field
   // ==========================================================================
 
-  // IP-ID = SN + offset is formed for each upper half of the SN before the
-  // compare selects, so no adder follows the SN decode. A chain carries its
-  // whole SN.
+  // IP-ID = SN + offset, and with RND = 1 offset = IP-ID - SN, are formed
+  // for each upper half of the SN before the compare selects, so no adder
+  // follows the SN decode. A chain carries its whole SN.
   always_comb begin
     logic [15:0]      chain_value;
     logic [15:0]      shared;
     logic [2:0][15:0] sum;
+    logic [2:0][15:0] difference;
     logic [15:0]      value;
     chain_value = nbo ? fields.ipid_field : {fields.ipid_field[7:0], fields.ipid_field[15:8]};
     shared      = reference.offset;
@@ -125,11 +126,18 @@ module rohc_dcp_candidate
       shared = reference.offset + ((fields.id_bits - reference.offset) & mask16(fields.id_k));
     end
     for (int i = 0; i < 3; i++) begin
-      sum[i] = (sn_upper[i] | sn_low) + shared;
+      sum[i]        = (sn_upper[i] | sn_low) + shared;
+      difference[i] = chain_value - (sn_upper[i] | sn_low);
     end
     for (int w = 0; w < 2; w++) begin
-      offset[w] = fields.chain ? chain_value - fields.sn_bits : shared;
-      value     = sn_above ? sum[w+1] : sum[w];
+      if (fields.chain) begin
+        offset[w] = chain_value - fields.sn_bits;
+      end else if (rnd) begin
+        offset[w] = sn_above ? difference[w+1] : difference[w];
+      end else begin
+        offset[w] = shared;
+      end
+      value = sn_above ? sum[w+1] : sum[w];
       if (ipv6) begin
         ipid_field[w] = 16'd0;
       end else if (rnd || fields.chain) begin

@@ -715,8 +715,10 @@
   // deviation or an SN is taken for which they do. The header that returns
   // is a UO-0 (kind 0), a UOR-2 (kind 1), or in class B a UOR-2-TS with an
   // extension-3 TS field of 1 to 4 octets that moves TS back or far ahead
-  // (kind 2, octets).
-  task automatic made_previous_repair(input int ctx, inout flow_t flow, input int kind, input int octets = 1);
+  // (kind 2, octets). A random IP-ID is the same in every candidate. Without
+  // follow the flow ends at the repaired header.
+  task automatic made_previous_repair(input int ctx, inout flow_t flow, input int kind, input int octets = 1,
+                                      input bit follow = 1'b1);
     flow_t deviant;
     flow_t truth;
     flow_t first;
@@ -770,6 +772,9 @@
         end
       end
       second = crc7 ? moved(first, 64, 0) : moved(first, 16, 16);
+      if (flow.random_ip_id) begin
+        second.ip_id = truth.ip_id;
+      end
       if (crc_differs(truth, first, crc7) && crc_differs(truth, second, crc7)) begin
         deviation = d;
       end else begin
@@ -801,15 +806,19 @@
       end
     endcase
     made_send(ctx, truth, crc7 ? TYPE_UOR2 : TYPE_UO0, 2);
-    flow = stepped(truth);
-    made_uo0(flow);
-    made_send(ctx, flow, TYPE_UO0);
+    flow = truth;
+    if (follow) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+    end
   endtask
 
   // Packets lost past the SN bits: 16 and more before a UO-0, 64 and more
   // before a UOR-2. In class A the UOR-2 carries TS bits, so there TS stays
-  // close and only SN jumps.
-  task automatic made_wrap_repair(input int ctx, inout flow_t flow, input bit crc7);
+  // close and only SN jumps. A random IP-ID is the same in both candidates.
+  // Without follow the flow ends at the repaired header.
+  task automatic made_wrap_repair(input int ctx, inout flow_t flow, input bit crc7, input bit follow = 1'b1);
     flow_t truth;
     flow_t first;
     int    span;
@@ -833,6 +842,9 @@
       if (!(crc7 && !class_b(flow))) begin
         first.ts    = truth.ts - 32'(span) * flow.ts_stride;
         first.ip_id = truth.ip_id - 16'(span);
+      end
+      if (flow.random_ip_id) begin
+        first.ip_id = truth.ip_id;
       end
       if (crc_differs(truth, first, crc7)) begin
         found = 1'b1;
@@ -865,9 +877,11 @@
       made_send(ctx, truth, TYPE_UO0, 1);
     end
     flow = truth;
-    flow = stepped(flow);
-    made_uo0(flow);
-    made_send(ctx, flow, TYPE_UO0);
+    if (follow) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+    end
   endtask
 
   task automatic made_repairs();
@@ -2348,4 +2362,107 @@
     end
     drain();
     flows[ctx] = flow;
+  endtask
+
+  // ==========================================================================
+  // IP-ID offset of headers with a random IP-ID
+  // ==========================================================================
+
+  function automatic logic [15:0] swapped(logic [15:0] value);
+    return {value[7:0], value[15:8]};
+  endfunction
+
+  // Extension 3 with the inner IP flags alone, which set NBO and RND
+  function automatic void made_ext3_flags(ref logic [7:0] ext [$], input flow_t flow, input bit nbo,
+                                          input bit rnd);
+    ext.delete();
+    ext.push_back(8'hCA);
+    ext.push_back({2'b00, flow.dont_fragment, 2'b00, nbo, rnd, 1'b0});
+  endfunction
+
+  // After a header with a random IP-ID, a UOR-2 of class A whose extension 3
+  // sets RND = 0 and brings no IP-ID bits, so that its IP-ID is the offset of
+  // that header (trailing IP-ID less SN) plus its SN. A UO-0 of class B
+  // follows on the same offset.
+  task automatic made_random_off(input int ctx, inout flow_t flow, input bit nbo);
+    logic [15:0] offset;
+    logic [31:0] scaled;
+    logic [7:0]  ext [$];
+    offset            = (nbo ? flow.ip_id : swapped(flow.ip_id)) - flow.sn;
+    flow              = stepped(flow);
+    flow.random_ip_id = 1'b0;
+    flow.ip_id        = nbo ? offset + flow.sn : swapped(offset + flow.sn);
+    scaled            = scaled_of(flow);
+    made_ext3_flags(ext, flow, nbo, 1'b0);
+    made_compressed(flow, 3, {3'b110, scaled[5:1]}, {scaled[0], flow.marker, flow.sn[5:0]},
+                    {1'b1, crc7_of(flow)}, ext);
+    made_send(ctx, flow, TYPE_UOR2);
+    flow       = stepped(flow);
+    flow.ip_id = nbo ? offset + flow.sn : swapped(offset + flow.sn);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+  endtask
+
+  // Contexts 60 and 61 turn RND on by extension 3 (NBO 1 and 0) and off
+  // again back to back. Contexts 62 to 64 start with RND = 1 and turn it off
+  // right after a header that the previous reference or the SN wraparound
+  // repaired.
+  task automatic made_random_offsets();
+    for (int i = 0; i < 2; i++) begin
+      int         ctx;
+      bit         nbo;
+      flow_t      flow;
+      logic [7:0] ext [$];
+      ctx            = 60 + i;
+      nbo            = i == 0;
+      flow           = made_flow(ctx, 1'b0, i);
+      flow.ts_stride = 32'd160;
+      if (i == 0) begin
+        flow.sn    = 16'hF714;
+        flow.ip_id = 16'h2AC8;
+      end
+      made_ir(flow, 1'b0);
+      made_send(ctx, flow, TYPE_IR);
+      drain();
+      flow              = stepped(flow);
+      flow.random_ip_id = 1'b1;
+      if (i == 0) begin
+        flow.ip_id = 16'h6AC9;
+      end
+      made_ext3_flags(ext, flow, nbo, 1'b1);
+      made_uor2_id(flow, offset_of(flow), flow.sn[5:0], ext);
+      made_send(ctx, flow, TYPE_UOR2);
+      flow = stepped(flow);
+      if (i == 0) begin
+        flow.ip_id = 16'h6ACA;
+      end
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+      made_random_off(ctx, flow, nbo);
+      drain();
+      flows[ctx] = flow;
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      int    ctx;
+      flow_t flow;
+      ctx               = 62 + i;
+      flow              = made_flow(ctx, 1'b0, i);
+      flow.random_ip_id = 1'b1;
+      made_ir(flow, 1'b0);
+      made_send(ctx, flow, TYPE_IR);
+      for (int k = 0; k < 2; k++) begin
+        flow = stepped(flow);
+        made_uo0(flow);
+        made_send(ctx, flow, TYPE_UO0);
+      end
+      case (i)
+        0:       made_previous_repair(ctx, flow, 0, 1, 1'b0);
+        1:       made_wrap_repair(ctx, flow, 1'b0, 1'b0);
+        default: made_wrap_repair(ctx, flow, 1'b1, 1'b0);
+      endcase
+      made_random_off(ctx, flow, 1'b1);
+      drain();
+      flows[ctx] = flow;
+    end
   endtask

@@ -1120,6 +1120,7 @@
     made_wrapped_stride();
     made_awaited_wrap();
     made_unwritten_rows();
+    made_random_offsets();
 
     // Repairs by the second and third candidates that divide
     made_wrap_seed(241, 0, 1'b0);
