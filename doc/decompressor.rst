@@ -446,7 +446,9 @@ The decision is made in D5 by the rules of the protocol specification, with
 the context's mode after the header. The word is offered to the FIFO once, in
 D6. A NACK or STATIC-NACK that the FIFO takes raises the row's sent level to 1
 or 2, and no further word of that level or below is offered until a header
-passes. A word offered with the FIFO full is dropped (``cnt_fb_dropped``) and
+passes. Every header that can offer a word writes its row in D9, so a header
+refused with status 2 writes the row that it read, with only the level
+raised. A header refused with status 3 or 4 writes nothing. A word offered with the FIFO full is dropped (``cnt_fb_dropped``) and
 leaves the level as it was, so the next failure offers it again. Because the
 level is raised in D6 and added there to the row of the header in D4, a
 failure in D5 on the header behind it already sees it.

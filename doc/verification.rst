@@ -101,7 +101,8 @@ errors         CRC failures, repair by wraparound and by previous reference,    
                to 237 pass. RND turned off by extension 3 right after a
                header with a random IP-ID, repaired or not, rebuilds the
                IP-ID from that header's offset (contexts 60 to 64, section
-               6).
+               6). A refused header dropped in SC sends the only STATIC-NACK
+               of three (context 65, section 6).
 ts             TS_SCALED seeds in both directions: a random first TS, a          passed
                silence of more than 15 strides, stride changes, and the cases
                of section 3 on timestamps (P5, P8, P12 to P15). 64 contexts
@@ -704,6 +705,13 @@ commit ``bb2676a`` and passes with the fix.
   repaired. Every candidate now takes its trailing IP-ID (byte-swapped when
   NBO = 0) less its own decoded SN, formed for each upper half of the SN
   before the select, as its IP-ID is.
+- A header dropped with status 2 that also had a refused field sent a
+  STATIC-NACK but wrote no row, so the sent level raised in D6 was lost and
+  the next header read from the macros sent a second one, against the
+  protocol specification, section 10.2. Context 65 in O-mode fails three
+  UOR-2-TS and moves to SC, and three UO-0 follow, 20 cycles apart, the
+  first with a packet length of 1. Every header dropped with status 2 now
+  writes its row, which is the row it read with only the sent level raised.
 
 6.1 Random streams against the reference model
 ----------------------------------------------

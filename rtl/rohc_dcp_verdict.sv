@@ -53,6 +53,7 @@ module rohc_dcp_verdict
   logic        ctx_valid;
   logic [1:0]  state;
   logic        checked;
+  logic        no_context;
   logic        header_pass;
   logic [1:0]  winner;
   logic        rnd;
@@ -77,6 +78,7 @@ module rohc_dcp_verdict
 
   always_comb begin
     checked     = 1'b0;
+    no_context  = 1'b0;
     header_pass = 1'b0;
     winner      = 2'd0;
     repair      = 2'd0;
@@ -88,9 +90,11 @@ module rohc_dcp_verdict
     end else if (fields.frame_bad) begin
       status = STATUS_BAD;
     end else if (ptype != TYPE_IR && state == STATE_NC) begin
-      status = STATUS_NO_CTX;
+      status     = STATUS_NO_CTX;
+      no_context = 1'b1;
     end else if (state == STATE_SC && (ptype == TYPE_UO0 || ptype == TYPE_UO1)) begin
-      status = STATUS_NO_CTX;
+      status     = STATUS_NO_CTX;
+      no_context = 1'b1;
     end else if (fields.bad) begin
       status = STATUS_BAD;
     end else if (ptype == TYPE_IR) begin
@@ -216,8 +220,10 @@ module rohc_dcp_verdict
     logic        seed_known;
     logic        inherit;
 
+    // A refused header leaves the row as it was, but one dropped with status
+    // 2 may send a STATIC-NACK, whose level the row must keep
     update = row;
-    dirty  = !disabled && !fields.bad;
+    dirty  = !disabled && (!fields.bad || no_context);
 
     decoded.sn        = sn[winner];
     decoded.offset    = offset[winner];

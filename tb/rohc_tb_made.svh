@@ -2466,3 +2466,94 @@
       flows[ctx] = flow;
     end
   endtask
+
+  // ==========================================================================
+  // STATIC-NACK of a refused header
+  // ==========================================================================
+
+  // The made packet must leave with this status and nothing rebuilt
+  function automatic void made_send_dropped(int ctx, flow_t flow, int status);
+    expect_t e;
+    made_send(ctx, flow, TYPE_NONE);
+    e             = dcp_expect.pop_back();
+    e.junk        = 1'b1;
+    e.strict      = 1'b0;
+    e.packet_type = status;
+    dcp_expect.push_back(e);
+  endfunction
+
+  function automatic int static_nacks_since(int ctx, int first);
+    int count;
+    count = 0;
+    for (int i = first; i < fb_out_raw.size(); i++) begin
+      if (fb_out_raw[i][7:0] == 8'(ctx) && fb_out_raw[i][29:28] == 2'(ACK_STATIC_NACK)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Context 65 in O-mode fails three UOR-2-TS and moves to SC. Three UO-0
+  // follow, each read from the macros: the first with a packet length of 1,
+  // which refuses it as well, because its header does not fit. Only the first sends a STATIC-NACK, because
+  // each of them keeps the level that it sent.
+  task automatic made_refused_nack();
+    int         ctx;
+    int         first;
+    flow_t      flow;
+    flow_t      bad;
+    flow_t      wrap;
+    logic [7:0] none [$];
+    ctx               = 65;
+    flow              = made_flow(ctx, 1'b0, 0);
+    flow.udp_checksum = 1'b1;
+    made_ir(flow, 1'b0, 1'b1, MODE_O);
+    made_send(ctx, flow, TYPE_IR, 0, 1'b1);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      made_uor2_ts(flow, scaled_of(flow), flow.sn[5:0], none);
+      made_send(ctx, flow, TYPE_UOR2);
+    end
+    drain();
+
+    // A TTL that the context does not hold fails every candidate
+    for (int k = 0; k < 3; k++) begin
+      flow = stepped(flow);
+      bad  = flow;
+      wrap = moved(flow, 64, 0);
+      for (int step = 1; step < 40; step++) begin
+        bad.ttl = flow.ttl + 8'(step);
+        if (crc_differs(bad, flow, 1'b1) && crc_differs(bad, wrap, 1'b1)) begin
+          break;
+        end
+      end
+      made_uor2_ts(bad, scaled_of(bad), bad.sn[5:0], none);
+      made_send_dropped(ctx, bad, STATUS_CRC);
+    end
+    drain();
+
+    first = fb_out_raw.size();
+    for (int k = 0; k < 3; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send_dropped(ctx, flow, STATUS_NO_CTX);
+      if (k == 0) begin
+        dcp_in_queue[$][512 + 9 +: 7]   = 7'd1;
+        dcp_in_queue[$][512 + 18 +: 14] = 14'd1;
+      end
+      drain();
+    end
+    if (static_nacks_since(ctx, first) != 1) begin
+      fail($sformatf("ctx %0d: %0d STATIC-NACK for three headers dropped in SC, expected 1", ctx,
+                     static_nacks_since(ctx, first)));
+    end
+
+    flow = stepped(flow);
+    made_uor2_ts(flow, scaled_of(flow), flow.sn[5:0], none);
+    made_send(ctx, flow, TYPE_UOR2);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    drain();
+    flows[ctx] = flow;
+  endtask

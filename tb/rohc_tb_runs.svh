@@ -1121,6 +1121,7 @@
     made_awaited_wrap();
     made_unwritten_rows();
     made_random_offsets();
+    made_refused_nack();
 
     // Repairs by the second and third candidates that divide
     made_wrap_seed(241, 0, 1'b0);
