@@ -448,10 +448,18 @@ D6. A NACK or STATIC-NACK that the FIFO takes raises the row's sent level to 1
 or 2, and no further word of that level or below is offered until a header
 passes. Every header that can offer a word writes its row in D9, so a header
 refused with status 2 writes the row that it read, with only the level
-raised. A header refused with status 3 or 4 writes nothing. A word offered with the FIFO full is dropped (``cnt_fb_dropped``) and
-leaves the level as it was, so the next failure offers it again. Because the
-level is raised in D6 and added there to the row of the header in D4, a
-failure in D5 on the header behind it already sees it.
+raised. A header refused with status 3 or 4 writes nothing. A word offered
+with the FIFO full is dropped (``cnt_fb_dropped``) and leaves the level as it
+was, so the next failure offers it again. Because the level is raised in D6
+and added there to the row of the header in D4, a failure in D5 on the header
+behind it already sees it.
+
+A context whose valid bit is clear has sent no word, whatever level its row
+holds. Such a context is in U-mode, so it sends a NACK or STATIC-NACK only
+with CONTROL bit 2 set. The header that offers its first word makes the
+context valid in NC with U-mode, level 0 and the seed marked invalid and not
+awaited, so that the row keeps the level raised in D6, and an IR is never
+taken as a continuation of that row (section 7).
 
 9 Invalidation and reset
 ========================
@@ -461,8 +469,9 @@ flag of every row in flight of the context (all contexts with ``inv_all``), in
 every stage from the ingress register to D9. Such a header still takes its
 verdict on the row it holds, and its own output stands, but its write leaves
 the valid bit clear and the younger headers forwarding from it see the context
-invalid. An IR in flight does not revalidate the context. An invalidation in
-the cycle of a D9 write of the same context wins.
+invalid. Neither an IR in flight nor a first feedback word (section 8)
+revalidates the context. An invalidation in the cycle of a D9 write of the
+same context wins.
 
 ``rst`` empties the pipeline, the divider, the result queue and the egress
 buffer, clears all valid bits and holds ``in_ready`` and ``out_valid`` low.

@@ -616,13 +616,19 @@ O        IR, IR-DYN or UOR-2 family passes       ACK, mode 0, SN of the header
 O        failure in FC                           NACK, SN of the reference
 O        failure in SC or NC, or a header        STATIC-NACK, width 3, SN 0
          dropped with status 2
+U        failure in FC, and CONTROL bit 2 is     NACK, SN of the reference
+         set
+U        failure in SC or NC, or a header        STATIC-NACK, width 3, SN 0
+         dropped with status 2, and CONTROL
+         bit 2 is set
 =======  ======================================  ===============================
 
 Between two passing headers a context sends a NACK at most once and a
-STATIC-NACK at most once, and no NACK after a STATIC-NACK. A failure counts in
-NC only for its feedback, not for the state. A word offered with the FIFO
-full is dropped and not marked sent, so the next failure sends it again. The
-test vectors keep ``fb_out`` always ready, so no word is dropped in them.
+STATIC-NACK at most once, and no NACK after a STATIC-NACK. A new context and
+one named by INVALIDATE have sent neither. A failure counts in NC only for
+its feedback, not for the state. A word offered with the FIFO full is dropped
+and not marked sent, so the next failure sends it again. The test vectors
+keep ``fb_out`` always ready, so no word is dropped in them.
 
 11 Counters
 ===========

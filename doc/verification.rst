@@ -102,7 +102,10 @@ errors         CRC failures, repair by wraparound and by previous reference,    
                header with a random IP-ID, repaired or not, rebuilds the
                IP-ID from that header's offset (contexts 60 to 64, section
                6). A refused header dropped in SC sends the only STATIC-NACK
-               of three (context 65, section 6).
+               of three (context 65, section 6). With CONTROL bit 2 set an
+               INVALIDATE in O-mode is answered by one STATIC-NACK, and the
+               flow is rebuilt (context 66), as is each INVALIDATE of a
+               context in U-mode (context 67, counterexample M4).
 ts             TS_SCALED seeds in both directions: a random first TS, a          passed
                silence of more than 15 strides, stride changes, and the cases
                of section 3 on timestamps (P5, P8, P12 to P15). 64 contexts
@@ -712,6 +715,19 @@ commit ``bb2676a`` and passes with the fix.
   UOR-2-TS and moves to SC, and three UO-0 follow, 20 cycles apart, the
   first with a packet length of 1. Every header dropped with status 2 now
   writes its row, which is the row it read with only the sent level raised.
+- A decompressor with CONTROL bit 2 set sent no NACK or STATIC-NACK in
+  U-mode, so after an INVALIDATE in O-mode, which leaves the context in NC
+  with U-mode while the compressor stays in SO and never refreshes, every
+  header was dropped with status 2 and the flow was never rebuilt. The design
+  specification, section 14, gives the rule from the message model
+  (counterexample M4), and the protocol specification, section 10.2, and
+  the reference model now have it. Context 66 reaches O-mode and SO at both
+  ends over the looped feedback, and its decompressor context is
+  invalidated. Context 67 is invalidated twice in U-mode, the second time
+  with a STATIC-NACK level in its row. The first header behind each
+  INVALIDATE now sends the only STATIC-NACK, and a context whose valid bit is
+  clear is taken to have sent nothing. Its first word makes it valid in NC
+  with U-mode, so that its row keeps the level.
 
 6.1 Random streams against the reference model
 ----------------------------------------------

@@ -139,6 +139,41 @@ class RoundTripTest(unittest.TestCase):
         self.assertIn(TYPE_UO0, types)
 
 
+class FeedbackTest(unittest.TestCase):
+    # CONTROL = 7 with fb_out looped to fb_in: both ends reach O-mode, the
+    # decompressor context is invalidated, and its STATIC-NACK in U-mode
+    # brings the IR that rebuilds the flow
+    def test_invalidated_in_o_mode(self):
+        config = compressor.Config(request_o=1)
+        comp = compressor.Compressor(2, config)
+        decomp = decompressor.Decompressor(config)
+        sn, ts, ip_id = 100, 5000, 7
+        statuses, modes, words, types = [], [], [], []
+        for index in range(200):
+            if index == 60:
+                decomp.invalidate(20)
+            header = flows.make_header(version=4, sn=sn, ts=ts, ip_id=ip_id, payload=20)
+            packet = header + flows.payload_bytes(index, 20)
+            beats = comp.compress(packet[:64], 20 | (len(packet) << 23))
+            compressed = b"".join(beat[1] for beat in beats)
+            received = compressed + packet[len(header):]
+            (out_side, _), word = decomp.decompress(
+                [(20 | (len(received) << 9) | (len(received) << 18), received)])
+            if word is not None:
+                comp.feedback(word)
+            statuses.append((out_side >> 27) & 7)
+            modes.append((out_side >> 30) & 1)
+            words.append(word)
+            types.append((beats[0][0] >> 24) & 7)
+            sn, ts, ip_id = sn + 1, ts + 160, ip_id + 1
+        self.assertEqual(statuses[:60], [0] * 60)
+        self.assertEqual(modes[59], 1)
+        static_nacks = [w for w in words[60:] if w is not None and w >> 28 & 3 == 2]
+        self.assertEqual(len(static_nacks), 1)
+        self.assertIn(TYPE_IR, types[60:])
+        self.assertEqual(statuses[-20:], [0] * 20)
+
+
 class VectorTest(unittest.TestCase):
     def test_cases_are_current(self):
         here = os.path.dirname(os.path.abspath(__file__))

@@ -54,6 +54,8 @@ module rohc_dcp_verdict
   logic [1:0]  state;
   logic        checked;
   logic        no_context;
+  logic        first_word;
+  logic [1:0]  sent;
   logic        header_pass;
   logic [1:0]  winner;
   logic        rnd;
@@ -280,6 +282,13 @@ module rohc_dcp_verdict
       if (ptype == TYPE_IR) begin
         update.valid = 1'b1;
       end
+    end else if (first_word) begin
+      update.valid          = 1'b1;
+      update.dyn.state      = STATE_NC;
+      update.dyn.o_mode     = 1'b0;
+      update.dyn.nack_sent  = 2'd0;
+      update.dyn.seed_valid = 1'b0;
+      update.dyn.seed_wait  = 1'b0;
     end else if (checked && state != STATE_NC) begin
       update.dyn.failures = row.dyn.failures + 2'd1;
       if (row.dyn.failures == 2'd2) begin
@@ -303,7 +312,14 @@ module rohc_dcp_verdict
   // ==========================================================================
 
   // A NACK (level 1) or STATIC-NACK (level 2) is not sent again at or below
-  // the level already in the FIFO, until a header passes
+  // the level already in the FIFO, until a header passes. A context that is
+  // not valid has sent nothing. Its first word, which only CONTROL bit 2
+  // allows, makes it valid in NC with U-mode, so that its row keeps the
+  // level. The row's seed is marked invalid and not awaited, so an IR never
+  // continues the row.
+  assign sent       = ctx_valid ? row.dyn.nack_sent : 2'd0;
+  assign first_word = !ctx_valid && cfg_request_o && (no_context || (ptype == TYPE_IR && checked && !crc8_ok));
+
   always_comb begin
     logic mode_o_now;
     mode_o_now = ctx_valid && row.dyn.o_mode;
@@ -317,13 +333,13 @@ module rohc_dcp_verdict
         fb_push = 1'b1;
         fb_word = {2'b00, ACK_ACK, MODE_O, SNW_16, sn[winner], ctx};
       end
-    end else if (mode_o_now && (status == STATUS_CRC || status == STATUS_NO_CTX)) begin
+    end else if ((mode_o_now || cfg_request_o) && (status == STATUS_CRC || status == STATUS_NO_CTX)) begin
       if (status == STATUS_CRC && state == STATE_FC) begin
-        fb_push = (row.dyn.nack_sent < 2'd1);
+        fb_push = (sent < 2'd1);
         fb_nack = 1'b1;
         fb_word = {2'b00, ACK_NACK, MODE_NONE, SNW_16, row.dyn.current.sn, ctx};
       end else begin
-        fb_push = (row.dyn.nack_sent < 2'd2);
+        fb_push = (sent < 2'd2);
         fb_nack = 1'b1;
         fb_word = {2'b00, ACK_STATIC_NACK, MODE_NONE, SNW_NONE, 16'd0, ctx};
       end

@@ -2557,3 +2557,74 @@
     drain();
     flows[ctx] = flow;
   endtask
+
+  // ==========================================================================
+  // INVALIDATE in O-mode
+  // ==========================================================================
+
+  // Context 66 with CONTROL = 7 reaches O-mode and SO at both ends, and its
+  // decompressor context is invalidated. The compressor in SO never
+  // refreshes, so only a STATIC-NACK sent in U-mode brings the IR that
+  // rebuilds the flow, and it is sent once.
+  task automatic made_invalidated_o_mode();
+    int    ctx;
+    int    first;
+    flow_t flow;
+    ctx        = 66;
+    flows[ctx] = default_flow(ctx);
+    write_register(REG_CONTROL, 32'h7);
+    captured.delete();
+    capture_context = ctx;
+    warm({ctx}, 60);
+    if (captured.size() == 0 || !captured[$].side0[28] || captured[$].side0[30:29] != 2'(STATE_SO)) begin
+      fail($sformatf("ctx %0d: compressor not in O-mode and SO after 60 headers", ctx));
+    end
+    capture_context = -1;
+
+    write_register(REG_INVALIDATE, 32'h100 | 32'(ctx));
+    no_context_expected[ctx] = 1'b1;
+    sure[ctx]                = 1'b0;
+    first                    = fb_out_raw.size();
+    warm({ctx}, 40);
+    if (static_nacks_since(ctx, first) != 1) begin
+      fail($sformatf("ctx %0d: %0d STATIC-NACK after INVALIDATE in O-mode, expected 1", ctx,
+                     static_nacks_since(ctx, first)));
+    end
+    expect_recovered({ctx});
+    write_register(REG_CONTROL, 32'h3);
+    warm({ctx}, 4);
+
+    // Made UO-0 on context 67 in U-mode: the first header behind each
+    // INVALIDATE sends the only STATIC-NACK, whatever the row held before
+    ctx  = 67;
+    flow = made_flow(ctx, 1'b0, 0);
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    drain();
+    forward_feedback = 1'b0;
+    write_register(REG_CONTROL, 32'h7);
+    for (int round = 0; round < 2; round++) begin
+      write_register(REG_INVALIDATE, 32'h100 | 32'(ctx));
+      first = fb_out_raw.size();
+      for (int k = 0; k < 3; k++) begin
+        flow = stepped(flow);
+        made_uo0(flow);
+        made_send_dropped(ctx, flow, STATUS_NO_CTX);
+        drain();
+        if (static_nacks_since(ctx, first) != 1) begin
+          fail($sformatf("ctx %0d: %0d STATIC-NACK after %0d headers behind INVALIDATE %0d, expected 1", ctx,
+                         static_nacks_since(ctx, first), k + 1, round + 1));
+        end
+      end
+    end
+    write_register(REG_CONTROL, 32'h3);
+    forward_feedback = 1'b1;
+    flow = stepped(flow);
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    drain();
+    flows[ctx] = flow;
+  endtask

@@ -1122,6 +1122,7 @@
     made_unwritten_rows();
     made_random_offsets();
     made_refused_nack();
+    made_invalidated_o_mode();
 
     // Repairs by the second and third candidates that divide
     made_wrap_seed(241, 0, 1'b0);

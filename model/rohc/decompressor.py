@@ -149,7 +149,9 @@ class Decompressor:
     # Feedback words
     def failure_feedback(self, context, result, static):
         kind = 2 if static else 1
-        if context.mode != MODE_O or context.nack_sent >= kind:
+        if context.mode != MODE_O and not self.config.request_o:
+            return
+        if context.nack_sent >= kind:
             return
         number = result["number"]
         if static:
