@@ -132,8 +132,9 @@ Older header  Stage   Parts taken
 ============  ======  ==========================================================
 d1            C4      static fields, CRC-STATIC, dynamic fields, last TS,
                       TS_STRIDE, ``ts_left``, RND, its window entry and position
-d1            C6      state, count, mode, ``since_ir``, ``since_dyn`` and window
-                      count, taken by the younger header in its C4
+d1            C6      state, count, mode, ``since_ir``, ``since_dyn``, window
+                      count and ``state_entries``, taken by the younger header
+                      in its C4
 d2            C6      static and base rows as written
 d1 to d5      C4-C12  their window entries, by ring position
 stored        --      rows as read in C1
@@ -158,6 +159,13 @@ gives how many of the newest entries are valid. A new flow and a reseed set it
 to 0 before the header's own entry is counted, an ACK in O-mode lowers it to
 the age of the matching entry plus one, and every header raises it by one up
 to the depth.
+
+The marks of the entries sent in the present state (ROHC engine: protocol
+specification, section 6.1) are always the newest entries, so the base row
+keeps only their number, ``state_entries``. A header that resets the context,
+changes the mode, applies a NACK or STATIC-NACK or brings a dynamic change
+sets it to 1, and every other header raises it by one up to the depth. An ACK
+moves the state to SO when the matching entry's age is below that number.
 
 The partner is taken in C2 from the stored row or from the older header that
 pushed it. If that header has not yet written, its entry is taken from its
@@ -218,7 +226,8 @@ Bits       Width  Field
 94:91      4      window count, 0 to ``WINDOW_DEPTH``
 97:95      3      ring position of the last header's entry
 98         1      RND
-127:99     29     unused, 0
+102:99     4      ``state_entries``, entries sent in the present state
+127:103    25     unused, 0
 =========  =====  ================================================================
 
 Last SN and last IP-ID are those of the entry at the ring position.

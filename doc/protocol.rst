@@ -276,16 +276,19 @@ format emitted here carries PT, so it still causes IR-DYN (section 8.3).
 
 Each compressor context keeps a window of up to ``WINDOW_DEPTH`` entries
 (planned 4). An entry holds SN (16 bits), TS_SCALED (32 bits) and IP-ID offset
-(16 bits), where the offset is IP-ID minus SN. The window is updated by the
-rules below.
+(16 bits), where the offset is IP-ID minus SN, and a mark that the header was
+sent in the present state. The window is updated by the rules below.
 
 1. After every header sent (IR and IR-DYN included), the header's entry is
-   pushed. When the window is full the oldest entry is dropped.
+   pushed with its mark set. When the window is full the oldest entry is
+   dropped.
 2. A new flow (section 8.1) and a TS reseed (section 7) empty the window
    before the header's own entry is pushed.
 3. An ACK applied in O-mode removes every entry older than the newest entry
    whose SN matches the acknowledged SN bits. With no match nothing is
    removed.
+4. A mode change, a STATIC-NACK and a NACK (section 10.1) and a dynamic
+   change (section 8.3) clear the marks of the entries in the window.
 
 6.2 Interpretation interval and p
 ---------------------------------
@@ -596,8 +599,10 @@ next header of the context, in the order below.
    and the count 0. The ACK part of that word is ignored.
 2. STATIC-NACK sets state IR and count 0.
 3. NACK sets state FO (if SO) and count 0.
-4. ACK in O-mode with SN trims the window (section 6.1). An ACK in O-mode
-   sets state SO and count 0. An ACK in U-mode has no effect.
+4. ACK in O-mode with SN trims the window (section 6.1). When the entry
+   that it matches (section 6.1, rule 3) is marked as sent in the present
+   state, the ACK also sets state SO and count 0. Any other ACK leaves the state and count
+   unchanged, and an ACK in U-mode has no effect.
 
 In O-mode the REFRESH intervals do not apply.
 

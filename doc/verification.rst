@@ -63,7 +63,11 @@ loopback       ``cmp_out`` feeds ``dcp_in`` and ``fb_out`` feeds ``fb_in``      
                applied, in U-mode and O-mode with REPEAT at 1 and 3. Every
                header that follows has its exact packet type, state and mode.
                A second word meets the clear of the entry on every context,
-               and arrives 0 to 12 cycles after a header on eight.
+               and arrives 0 to 12 cycles after a header on eight. Last,
+               the bench sends the words itself in O-mode: an ACK of a
+               header sent in SO, arriving after a lost header that
+               changed the TTL, leaves the next header in FO (context
+               110).
 errors         CRC failures, repair by wraparound and by previous reference,     passed
                dropped headers, refused feedback words (reserved codes,
                R-mode, nonzero bits 31:30), a full feedback FIFO and the NACK

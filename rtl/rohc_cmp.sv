@@ -70,11 +70,13 @@ module rohc_cmp
     logic [15:0] since_ir;
     logic [15:0] since_dyn;
     logic [3:0]  window_count;
+    logic [3:0]  state_entries;
   } decided_t;
 
   function automatic decided_t decided_of(input base_row_t row);
     decided_of = '{state: row.state, count: row.count, o_mode: row.o_mode, since_ir: row.since_ir,
-                   since_dyn: row.since_dyn, window_count: row.window_count};
+                   since_dyn: row.since_dyn, window_count: row.window_count,
+                   state_entries: row.state_entries};
   endfunction
 
   // ==========================================================================
@@ -1061,46 +1063,49 @@ module rohc_cmp
   logic [15:0] c5_since_ir;
   logic [15:0] c5_since_dyn;
   logic [3:0]  c5_window_count;
+  logic [3:0]  c5_state_entries;
 
   rohc_cmp_classify #(
     .DEPTH (DEPTH)
   ) u_classify (
-    .reset             (s5_reset),
-    .refresh           (s5_ident.side.refresh),
-    .last_state        (s5_last.state),
-    .last_count        (s5_last.count),
-    .last_o_mode       (s5_last.o_mode),
-    .last_since_ir     (s5_last.since_ir),
-    .last_since_dyn    (s5_last.since_dyn),
-    .last_window_count (s5_last.window_count),
-    .feedback_kind     (s5_feedback_kind),
-    .feedback_has_sn   (s5_feedback_has_sn),
-    .feedback_mode     (s5_feedback_mode),
-    .ack_match         (s5_ack_age),
-    .reseed            (s5_reseed),
-    .stride            (s5_stride),
-    .ts_left           (s5_ts_left),
-    .dynamic_change    (s5_dynamic_change),
-    .class_b           (!s5_dynamic.ipv6 && !s5_rnd),
-    .marker            (s5_dynamic.marker),
-    .sn_fits           (s5_sn_age),
-    .ts_fits           (s5_ts_age),
-    .offset_fits       (s5_offset_age),
-    .follow            (s5_follow_age),
-    .ir_due            (s5_ir_due),
-    .dyn_due           (s5_dyn_due),
-    .cfg_repeat        (cfg_repeat),
-    .format            (c5_format),
-    .extension         (c5_extension),
-    .ext_sn            (c5_ext_sn),
-    .ext_ts            (c5_ext_ts),
-    .ts_octets         (c5_ts_octets),
-    .state             (c5_state),
-    .count             (c5_count),
-    .o_mode            (c5_o_mode),
-    .since_ir          (c5_since_ir),
-    .since_dyn         (c5_since_dyn),
-    .window_count      (c5_window_count)
+    .reset              (s5_reset),
+    .refresh            (s5_ident.side.refresh),
+    .last_state         (s5_last.state),
+    .last_count         (s5_last.count),
+    .last_o_mode        (s5_last.o_mode),
+    .last_since_ir      (s5_last.since_ir),
+    .last_since_dyn     (s5_last.since_dyn),
+    .last_window_count  (s5_last.window_count),
+    .last_state_entries (s5_last.state_entries),
+    .feedback_kind      (s5_feedback_kind),
+    .feedback_has_sn    (s5_feedback_has_sn),
+    .feedback_mode      (s5_feedback_mode),
+    .ack_match          (s5_ack_age),
+    .reseed             (s5_reseed),
+    .stride             (s5_stride),
+    .ts_left            (s5_ts_left),
+    .dynamic_change     (s5_dynamic_change),
+    .class_b            (!s5_dynamic.ipv6 && !s5_rnd),
+    .marker             (s5_dynamic.marker),
+    .sn_fits            (s5_sn_age),
+    .ts_fits            (s5_ts_age),
+    .offset_fits        (s5_offset_age),
+    .follow             (s5_follow_age),
+    .ir_due             (s5_ir_due),
+    .dyn_due            (s5_dyn_due),
+    .cfg_repeat         (cfg_repeat),
+    .format             (c5_format),
+    .extension          (c5_extension),
+    .ext_sn             (c5_ext_sn),
+    .ext_ts             (c5_ext_ts),
+    .ts_octets          (c5_ts_octets),
+    .state              (c5_state),
+    .count              (c5_count),
+    .o_mode             (c5_o_mode),
+    .since_ir           (c5_since_ir),
+    .since_dyn          (c5_since_dyn),
+    .window_count       (c5_window_count),
+    .state_entries      (c5_state_entries)
   );
 
   // ==========================================================================
@@ -1134,35 +1139,37 @@ module rohc_cmp
   logic [15:0]     s6_since_ir;
   logic [15:0]     s6_since_dyn;
   logic [3:0]      s6_window_count;
+  logic [3:0]      s6_state_entries;
 
   always_ff @(posedge bank_clock[6]) begin
-    s6_ident        <= s5_ident;
-    s6_fields       <= s5_fields;
-    s6_dynamic      <= s5_dynamic;
-    s6_static_write <= s5_static_write;
-    s6_crc3_static  <= s5_crc3_static;
-    s6_crc7_static  <= s5_crc7_static;
-    s6_crc3         <= s5_crc3;
-    s6_crc7         <= s5_crc7;
-    s6_rnd          <= s5_rnd;
-    s6_stride       <= s5_stride;
-    s6_reseed       <= s5_reseed;
-    s6_scaled       <= s5_scaled;
-    s6_ts_left      <= (s5_ts_left == 4'd0) ? 4'd0 : s5_ts_left - 4'd1;
-    s6_offset       <= s5_offset;
-    s6_position     <= s5_position;
-    s6_partner      <= s5_partner;
-    s6_format       <= c5_format;
-    s6_extension    <= c5_extension;
-    s6_ext_sn       <= c5_ext_sn;
-    s6_ext_ts       <= c5_ext_ts;
-    s6_ts_octets    <= c5_ts_octets;
-    s6_state        <= c5_state;
-    s6_count        <= c5_count;
-    s6_o_mode       <= c5_o_mode;
-    s6_since_ir     <= c5_since_ir;
-    s6_since_dyn    <= c5_since_dyn;
-    s6_window_count <= c5_window_count;
+    s6_ident         <= s5_ident;
+    s6_fields        <= s5_fields;
+    s6_dynamic       <= s5_dynamic;
+    s6_static_write  <= s5_static_write;
+    s6_crc3_static   <= s5_crc3_static;
+    s6_crc7_static   <= s5_crc7_static;
+    s6_crc3          <= s5_crc3;
+    s6_crc7          <= s5_crc7;
+    s6_rnd           <= s5_rnd;
+    s6_stride        <= s5_stride;
+    s6_reseed        <= s5_reseed;
+    s6_scaled        <= s5_scaled;
+    s6_ts_left       <= (s5_ts_left == 4'd0) ? 4'd0 : s5_ts_left - 4'd1;
+    s6_offset        <= s5_offset;
+    s6_position      <= s5_position;
+    s6_partner       <= s5_partner;
+    s6_format        <= c5_format;
+    s6_extension     <= c5_extension;
+    s6_ext_sn        <= c5_ext_sn;
+    s6_ext_ts        <= c5_ext_ts;
+    s6_ts_octets     <= c5_ts_octets;
+    s6_state         <= c5_state;
+    s6_count         <= c5_count;
+    s6_o_mode        <= c5_o_mode;
+    s6_since_ir      <= c5_since_ir;
+    s6_since_dyn     <= c5_since_dyn;
+    s6_window_count  <= c5_window_count;
+    s6_state_entries <= c5_state_entries;
   end
 
   assign stage_context[6] = s6_ident.side.context_id;
@@ -1189,18 +1196,19 @@ module rohc_cmp
     c6_static.destination_port = s6_fields.destination_port;
     c6_static.source_port      = s6_fields.source_port;
 
-    c6_base              = '0;
-    c6_base.rnd          = s6_rnd;
-    c6_base.position     = s6_position;
-    c6_base.window_count = s6_window_count;
-    c6_base.since_dyn    = s6_since_dyn;
-    c6_base.since_ir     = s6_since_ir;
-    c6_base.count        = s6_count;
-    c6_base.o_mode       = s6_o_mode;
-    c6_base.state        = s6_state;
-    c6_base.ts_left      = s6_ts_left;
-    c6_base.stride       = s6_stride;
-    c6_base.last_ts      = s6_dynamic.ts;
+    c6_base               = '0;
+    c6_base.state_entries = s6_state_entries;
+    c6_base.rnd           = s6_rnd;
+    c6_base.position      = s6_position;
+    c6_base.window_count  = s6_window_count;
+    c6_base.since_dyn     = s6_since_dyn;
+    c6_base.since_ir      = s6_since_ir;
+    c6_base.count         = s6_count;
+    c6_base.o_mode        = s6_o_mode;
+    c6_base.state         = s6_state;
+    c6_base.ts_left       = s6_ts_left;
+    c6_base.stride        = s6_stride;
+    c6_base.last_ts       = s6_dynamic.ts;
   end
 
   assign static_write    = advance && stage_eligible[6] && s6_static_write;

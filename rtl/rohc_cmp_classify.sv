@@ -16,6 +16,7 @@ module rohc_cmp_classify
   input  logic [15:0]      last_since_ir,
   input  logic [15:0]      last_since_dyn,
   input  logic [3:0]       last_window_count,
+  input  logic [3:0]       last_state_entries,
 
   // Pending feedback, window in age order (0 newest)
   input  logic [1:0]       feedback_kind,
@@ -53,7 +54,8 @@ module rohc_cmp_classify
   output logic             o_mode,
   output logic [15:0]      since_ir,
   output logic [15:0]      since_dyn,
-  output logic [3:0]       window_count
+  output logic [3:0]       window_count,
+  output logic [3:0]       state_entries
 );
 
   // --------------------------------------------------------------------------
@@ -67,6 +69,7 @@ module rohc_cmp_classify
   logic       mode_change;
   logic [3:0] trim_count;
   logic       trim_found;
+  logic       ack_current;
 
   // Newest valid entry whose SN matches the acknowledged bits
   always_comb begin
@@ -80,6 +83,8 @@ module rohc_cmp_classify
     end
   end
 
+  // The newest state_entries entries were sent in the present state
+  assign ack_current = trim_found && trim_count <= last_state_entries;
   assign mode_change = feedback_mode != 2'd0 && (feedback_mode == 2'd2) != last_o_mode;
 
   always_comb begin
@@ -111,8 +116,10 @@ module rohc_cmp_classify
       if (feedback_kind == 2'd1 && fb_o_mode && !mode_change) begin
         if (feedback_has_sn && trim_found)
           fb_window = trim_count;
-        fb_state = STATE_SO;
-        fb_count = 4'd0;
+        if (feedback_has_sn && ack_current) begin
+          fb_state = STATE_SO;
+          fb_count = 4'd0;
+        end
       end
     end
   end
@@ -290,10 +297,17 @@ module rohc_cmp_classify
   // --------------------------------------------------------------------------
 
   logic [3:0] repeat_limit;
+  logic       restart;
+  logic [3:0] kept_entries;
 
   assign repeat_limit = (cfg_repeat == 4'd0) ? 4'd1 : cfg_repeat;
   assign o_mode       = fb_o_mode;
   assign window_count = (entries == 4'(DEPTH)) ? entries : entries + 4'd1;
+
+  // Entries sent in the present state, this header's included
+  assign restart       = reset || mode_change || feedback_kind == 2'd2 || feedback_kind == 2'd3 || dynamic_change;
+  assign kept_entries  = restart ? 4'd0 : last_state_entries;
+  assign state_entries = (kept_entries >= 4'(DEPTH)) ? 4'(DEPTH) : kept_entries + 4'd1;
 
   always_comb begin
     state = pre_state;

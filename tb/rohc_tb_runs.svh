@@ -581,6 +581,11 @@
     report_traffic();
 
     run_feedback_sweep();
+
+    // ACKs that arrive late
+    forward_feedback = 1'b0;
+    ack_state_case(110);
+    forward_feedback = 1'b1;
   endtask
 
   // ==========================================================================
@@ -948,6 +953,47 @@
     write_register(REG_REPEAT, REPEAT_RESET);
     write_register(REG_REFRESH, REFRESH_RESET);
     forward_feedback = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // ACK cases: late ACKs and ACKs of a repeated SN, loopback run
+  // ==========================================================================
+
+  // Feedback is not looped back in these cases, so each ACK reaches fb_in
+  // exactly when the case sends it
+  task automatic deliver_feedback(logic [31:0] word);
+    int words;
+    words = fb_in_count;
+    send_feedback(word);
+    while (fb_in_count == words) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // One flow in O-mode, moved up to SO by the count
+  task automatic ack_case_start(int ctx);
+    flows[ctx] = default_flow(ctx);
+    warm({ctx}, 6);
+    deliver_feedback(feedback_word(ctx, ACK_ACK, MODE_O, SNW_NONE, 16'd0));
+    warm({ctx}, 6);
+  endtask
+
+  // The ACK of a header sent in SO arrives after the header behind it, which
+  // changed the TTL and was lost. The next header stays in FO.
+  task automatic ack_state_case(int ctx);
+    logic [31:0] late;
+    ack_case_start(ctx);
+    skip_packets(ctx, 18, 0);
+    offer_exact(ctx, want(TYPE_UOR2, STATE_SO, 1'b1));
+    drain();
+    late = feedback_word(ctx, ACK_ACK, MODE_NONE, SNW_16, last_sn(ctx));
+    flows[ctx].ttl = flows[ctx].ttl - 8'd1;
+    drop_safely(ctx, 1);
+    offer_exact(ctx, want(TYPE_IRDYN, STATE_FO, 1'b1));
+    drain();
+    deliver_feedback(late);
+    offer_exact(ctx, want(TYPE_IRDYN, STATE_FO, 1'b1));
+    warm({ctx}, 4);
   endtask
 
   function automatic string race_text();

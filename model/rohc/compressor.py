@@ -135,6 +135,12 @@ class Compressor:
         context.last_ts = header.ts
         context.last_ip_id = header.ip_id
 
+    @staticmethod
+    def restart(context):
+        # Entries sent before a mode change, NACK, STATIC-NACK or dynamic
+        # change no longer count as sent in the present state
+        context.window = [entry[:3] + (False,) for entry in context.window]
+
     def apply_feedback(self, context):
         pending = context.pending
         context.pending = Pending()
@@ -144,22 +150,26 @@ class Compressor:
             if context.state == STATE_SO:
                 context.state = STATE_FO
             context.count = 0
+            self.restart(context)
         if pending.kind == ACK_STATIC_NACK:
             context.state = STATE_IR
             context.count = 0
+            self.restart(context)
         elif pending.kind == ACK_NACK:
             if context.state == STATE_SO:
                 context.state = STATE_FO
             context.count = 0
+            self.restart(context)
         elif pending.kind == ACK_ACK and not mode_changed and context.mode == MODE_O:
             if pending.width is not None:
                 mask = (1 << pending.width) - 1
                 for index in range(len(context.window) - 1, -1, -1):
                     if context.window[index][0] & mask == pending.sn:
                         del context.window[:index]
+                        if context.window[0][3]:
+                            context.state = STATE_SO
+                            context.count = 0
                         break
-            context.state = STATE_SO
-            context.count = 0
 
     def timestamp_step(self, context, header, reset):
         if reset:
@@ -202,6 +212,7 @@ class Compressor:
             if context.state == STATE_SO:
                 context.state = STATE_FO
             context.count = 0
+            self.restart(context)
 
         offset = (header.ip_id - header.sn) & 0xFFFF
         u_mode = context.mode == MODE_U
@@ -223,7 +234,7 @@ class Compressor:
             packet = self.initialization(header, rnd, context, large, cid, False)
 
         # Context update
-        context.window.append((header.sn, ts_scaled, offset))
+        context.window.append((header.sn, ts_scaled, offset, True))
         del context.window[:-self.window_depth]
         if context.state in (STATE_IR, STATE_FO):
             context.count += 1
