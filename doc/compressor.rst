@@ -157,7 +157,7 @@ together with the other entry of the same macro row (its partner). The entry
 of age a is at the last position less a, modulo the depth. The window count
 gives how many of the newest entries are valid. A new flow and a reseed set it
 to 0 before the header's own entry is counted, an ACK in O-mode lowers it to
-the age of the matching entry plus one, and every header raises it by one up
+the age of the oldest matching entry plus one, and every header raises it by one up
 to the depth.
 
 The marks of the entries sent in the present state (ROHC engine: protocol
@@ -165,7 +165,8 @@ specification, section 6.1) are always the newest entries, so the base row
 keeps only their number, ``state_entries``. A header that resets the context,
 changes the mode, applies a NACK or STATIC-NACK or brings a dynamic change
 sets it to 1, and every other header raises it by one up to the depth. An ACK
-moves the state to SO when the matching entry's age is below that number.
+moves the state to SO when the age of its oldest matching entry is below
+that number.
 
 The partner is taken in C2 from the stored row or from the older header that
 pushed it. If that header has not yet written, its entry is taken from its

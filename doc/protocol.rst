@@ -284,9 +284,10 @@ sent in the present state. The window is updated by the rules below.
    dropped.
 2. A new flow (section 8.1) and a TS reseed (section 7) empty the window
    before the header's own entry is pushed.
-3. An ACK applied in O-mode removes every entry older than the newest entry
-   whose SN matches the acknowledged SN bits. With no match nothing is
-   removed.
+3. An ACK applied in O-mode removes every entry older than the oldest entry
+   whose SN matches the acknowledged SN bits. Where two entries carry that
+   SN the ACK does not tell which one arrived, so both are kept. With no
+   match nothing is removed.
 4. A mode change, a STATIC-NACK and a NACK (section 10.1) and a dynamic
    change (section 8.3) clear the marks of the entries in the window.
 

@@ -67,7 +67,10 @@ loopback       ``cmp_out`` feeds ``dcp_in`` and ``fb_out`` feeds ``fb_in``      
                the bench sends the words itself in O-mode: an ACK of a
                header sent in SO, arriving after a lost header that
                changed the TTL, leaves the next header in FO (context
-               110).
+               110). The ACK of the first of two headers with one SN,
+               arriving after the second was lost, keeps both in the
+               window, so the next header carries offset bits (context
+               111).
 errors         CRC failures, repair by wraparound and by previous reference,     passed
                dropped headers, refused feedback words (reserved codes,
                R-mode, nonzero bits 31:30), a full feedback FIFO and the NACK

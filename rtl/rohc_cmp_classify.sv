@@ -71,11 +71,12 @@ module rohc_cmp_classify
   logic       trim_found;
   logic       ack_current;
 
-  // Newest valid entry whose SN matches the acknowledged bits
+  // Oldest valid entry whose SN matches the acknowledged bits. With a
+  // repeated SN the ACK cannot tell which copy arrived, so both stay.
   always_comb begin
     trim_found = 1'b0;
     trim_count = last_window_count;
-    for (int a = DEPTH - 1; a >= 0; a--) begin
+    for (int a = 0; a < DEPTH; a++) begin
       if (ack_match[a] && 4'(a) < last_window_count) begin
         trim_found = 1'b1;
         trim_count = 4'(a + 1);

@@ -585,6 +585,7 @@
     // ACKs that arrive late
     forward_feedback = 1'b0;
     ack_state_case(110);
+    ack_trim_case(111);
     forward_feedback = 1'b1;
   endtask
 
@@ -993,6 +994,28 @@
     drain();
     deliver_feedback(late);
     offer_exact(ctx, want(TYPE_IRDYN, STATE_FO, 1'b1));
+    warm({ctx}, 4);
+  endtask
+
+  // Two headers carry one SN. The ACK of the first arrives after the second,
+  // which was lost, so the window must keep both: the offset of the next
+  // header needs one bit against the first.
+  task automatic ack_trim_case(int ctx);
+    logic [31:0] late;
+    logic [31:0] ts;
+    ack_case_start(ctx);
+    skip_packets(ctx, 18, 0);
+    ts = flows[ctx].ts;
+    offer_exact(ctx, want(TYPE_UOR2, STATE_SO, 1'b1));
+    drain();
+    late = feedback_word(ctx, ACK_ACK, MODE_NONE, SNW_16, last_sn(ctx));
+    flows[ctx].sn = last_sn(ctx);
+    flows[ctx].ts = ts;
+    drop_safely(ctx, 1);
+    offer(ctx);
+    drain();
+    deliver_feedback(late);
+    offer_exact(ctx, want(TYPE_UO1, STATE_SO, 1'b1));
     warm({ctx}, 4);
   endtask
 

@@ -163,7 +163,7 @@ class Compressor:
         elif pending.kind == ACK_ACK and not mode_changed and context.mode == MODE_O:
             if pending.width is not None:
                 mask = (1 << pending.width) - 1
-                for index in range(len(context.window) - 1, -1, -1):
+                for index in range(len(context.window)):
                     if context.window[index][0] & mask == pending.sn:
                         del context.window[:index]
                         if context.window[0][3]:
