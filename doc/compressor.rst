@@ -78,8 +78,8 @@ C3     timestamp rules with 16 parallel multiple tests; CRC-3 and    1,118
        CRC-7 continued over the CRC-DYNAMIC octets; RND; window in
        age order; W-LSB of SN and IP-ID offset; divider digits 1, 2
 C4     W-LSB of TS_SCALED against every window entry; TS follows     1,066
-       SN; pending feedback read and cleared, ACK match; state of
-       the older header from its C5; refresh counts
+       SN; pending feedback read and cleared, ACK match and guard;
+       state of the older header from its C5; refresh counts
 C5     feedback, state update and packet choice                      1,059
 C6     static and base row write; assembly of the packet             1,134
 C7     CRC-8 over 67 octets; winding-back map for the length         795
@@ -133,8 +133,8 @@ Older header  Stage   Parts taken
 d1            C4      static fields, CRC-STATIC, dynamic fields, last TS,
                       TS_STRIDE, ``ts_left``, RND, its window entry and position
 d1            C6      state, count, mode, ``since_ir``, ``since_dyn``, window
-                      count and ``state_entries``, taken by the younger header
-                      in its C4
+                      count, ``state_entries`` and the SN of the last ACK
+                      used, taken by the younger header in its C4
 d2            C6      static and base rows as written
 d1 to d5      C4-C12  their window entries, by ring position
 stored        --      rows as read in C1
@@ -156,9 +156,9 @@ position after that of the last header and writes its entry there in C12,
 together with the other entry of the same macro row (its partner). The entry
 of age a is at the last position less a, modulo the depth. The window count
 gives how many of the newest entries are valid. A new flow and a reseed set it
-to 0 before the header's own entry is counted, an ACK in O-mode lowers it to
-the age of the oldest matching entry plus one, and every header raises it by one up
-to the depth.
+to 0 before the header's own entry is counted, an ACK used in O-mode lowers it
+to the age of the oldest matching entry plus one, and every header raises it
+by one up to the depth.
 
 The marks of the entries sent in the present state (ROHC engine: protocol
 specification, section 6.1) are always the newest entries, so the base row
@@ -228,7 +228,8 @@ Bits       Width  Field
 97:95      3      ring position of the last header's entry
 98         1      RND
 102:99     4      ``state_entries``, entries sent in the present state
-127:103    25     unused, 0
+118:103    16     SN of the last ACK used
+127:119    9      unused, 0
 =========  =====  ================================================================
 
 Last SN and last IP-ID are those of the entry at the ring position.
@@ -335,7 +336,10 @@ gate. The header in C4 reads its context's entry and clears it in the cycle
 that it advances. A word merged into the same entry in that cycle is kept for
 the next header. The read entry, and the match of the ACK's SN bits against
 every window position, enter C5, where the feedback is applied after the
-forwarded state, in the order of the protocol specification.
+forwarded state, in the order of the protocol specification. The guard of an
+ACK (ROHC engine: protocol specification, section 10.1) and its SN completed
+from the last SN are formed in C4 against the forwarded SN of the last ACK
+used, so C5 takes them from registers.
 
 8 Invalidation and reset
 ========================

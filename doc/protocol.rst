@@ -284,10 +284,10 @@ sent in the present state. The window is updated by the rules below.
    dropped.
 2. A new flow (section 8.1) and a TS reseed (section 7) empty the window
    before the header's own entry is pushed.
-3. An ACK applied in O-mode removes every entry older than the oldest entry
-   whose SN matches the acknowledged SN bits. Where two entries carry that
-   SN the ACK does not tell which one arrived, so both are kept. With no
-   match nothing is removed.
+3. An ACK used in O-mode (section 10.1) removes every entry older than the
+   oldest entry whose SN matches the acknowledged SN bits. Where two entries
+   carry that SN the ACK does not tell which one arrived, so both are kept.
+   With no match nothing is removed.
 4. A mode change, a STATIC-NACK and a NACK (section 10.1) and a dynamic
    change (section 8.3) clear the marks of the entries in the window.
 
@@ -420,12 +420,14 @@ header with ``cmp_in_side`` bit 30 (new flow), and a header whose static chain
 (IP version, addresses, protocol or next header, flow label, ports, SSRC)
 differs from the context reset the context before it is classified: state IR,
 U-mode, count 0, window empty, TS_STRIDE 0, ``ts_left`` 0, refresh counters 0,
-RND 0 and pending feedback discarded. INVALIDATE marks contexts invalid.
+RND 0, pending feedback discarded and the SN of the last ACK used set to the
+header's SN. INVALIDATE marks contexts invalid.
 
 The context also keeps state (IR, FO or SO), mode (U or O), the optimistic
 count, ``since_ir`` and ``since_dyn`` (headers since the last IR, and since the
 last IR or IR-DYN, saturating at 65535), the last SN, TS, TS_SCALED and IP-ID,
-and the dynamic fields of section 8.3.
+the SN of the last ACK used (section 10.1) and the dynamic fields of section
+8.3.
 
 8.2 RND
 -------
@@ -600,10 +602,15 @@ next header of the context, in the order below.
    and the count 0. The ACK part of that word is ignored.
 2. STATIC-NACK sets state IR and count 0.
 3. NACK sets state FO (if SO) and count 0.
-4. ACK in O-mode with SN trims the window (section 6.1). When the entry
-   that it matches (section 6.1, rule 3) is marked as sent in the present
-   state, the ACK also sets state SO and count 0. Any other ACK leaves the state and count
-   unchanged, and an ACK in U-mode has no effect.
+4. An ACK in O-mode with k SN bits (8, 12 or 16) is used only while
+   ``(last SN - SN of the last ACK used) mod 2^16`` is below 2^k, so that
+   its bits name exactly one header, and is ignored otherwise. A used ACK
+   trims the window (section 6.1), and the newest SN up to the last SN that
+   ends in its bits, ``last SN - ((last SN - bits) mod 2^k)``, becomes the
+   SN of the last ACK used. When the entry that it matches (section 6.1,
+   rule 3) is marked as sent in the present state, the ACK also sets state
+   SO and count 0. Any other ACK leaves the state and count unchanged, an
+   ACK without SN is ignored, and an ACK in U-mode has no effect.
 
 In O-mode the REFRESH intervals do not apply.
 

@@ -56,7 +56,7 @@ loopback       ``cmp_out`` feeds ``dcp_in`` and ``fb_out`` feeds ``fb_in``      
                through a bench channel that drops packets and words at random.
                Every rebuilt header equals the original. ACK, NACK,
                STATIC-NACK and mode requests reach a context at every cycle
-               offset during its back-to-back headers (M3, P3). A sweep over
+               offset during its back-to-back headers (P3). A sweep over
                all 256 contexts then sends each kind of word, two words
                merged in one entry, refused words, mode requests, ACKs that
                trim the window and ACKs whose SN is outside it or already
@@ -70,7 +70,8 @@ loopback       ``cmp_out`` feeds ``dcp_in`` and ``fb_out`` feeds ``fb_in``      
                110). The ACK of the first of two headers with one SN,
                arriving after the second was lost, keeps both in the
                window, so the next header carries offset bits (context
-               111).
+               111). An ACK with 8 SN bits, sent after the SN has moved by
+               301 since the last ACK used, is ignored (context 112, M3).
 errors         CRC failures, repair by wraparound and by previous reference,     passed
                dropped headers, refused feedback words (reserved codes,
                R-mode, nonzero bits 31:30), a full feedback FIFO and the NACK
@@ -280,8 +281,9 @@ M1     Wraparound candidate delivered without its CRC        UO-0 whose SN is 5 
                                                              whose CRC is wrong: dropped, never rebuilt
 M2     Decompressor in NC decodes a UOR-2 on a stale         UOR-2 on an invalidated context: status 2, no    errors
        context                                               rebuilt header
-M3     A late ACK names a newer header after the SN wrapped  ACK with 8 SN bits delivered after 256 headers   loopback
-       the feedback width (found in the first version)       of its context: ignored, window not trimmed
+M3     A late ACK names a newer header after the SN wrapped  ACK with 8 SN bits of an IR sent 301 SN after   loopback
+       the feedback width (found in the first version)       the last ACK used: ignored, the IR repeats
+                                                             (context 112)
 M4     A decompressor asking for O-mode stays silent in      CONTROL bit 2 set, a context in NC receives a    errors
        U-mode while the compressor has left its refreshes    UO-0: a STATIC-NACK leaves on ``fb_out``
        (found in the first version)

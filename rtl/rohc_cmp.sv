@@ -71,12 +71,13 @@ module rohc_cmp
     logic [15:0] since_dyn;
     logic [3:0]  window_count;
     logic [3:0]  state_entries;
+    logic [15:0] ack_sn;
   } decided_t;
 
   function automatic decided_t decided_of(input base_row_t row);
     decided_of = '{state: row.state, count: row.count, o_mode: row.o_mode, since_ir: row.since_ir,
                    since_dyn: row.since_dyn, window_count: row.window_count,
-                   state_entries: row.state_entries};
+                   state_entries: row.state_entries, ack_sn: row.ack_sn};
   endfunction
 
   // ==========================================================================
@@ -983,6 +984,43 @@ module rohc_cmp
   assign c4_dyn_due = cfg_fo_refresh != 16'd0
                    && (s4_reset ? cfg_fo_refresh == 16'd1 : 17'(c4_last.since_dyn) + 17'd1 >= 17'(cfg_fo_refresh));
 
+  // ACK guard against the SN of the last ACK used, and the ACK's SN completed
+  // to the newest SN up to the last SN that ends in its bits. Age 0 of the
+  // window is the last header's entry. Both differences with the last SN come
+  // from registers, so only a compare and the selects follow the table read.
+  logic [15:0] c4_last_sn;
+  logic [15:0] c4_moved;
+  logic [7:0]  c4_high8;
+  logic [3:0]  c4_high4;
+  logic        c4_ack_usable;
+  logic [15:0] c4_acked_sn;
+
+  assign c4_last_sn = s4_window_sn[0];
+  assign c4_moved   = c4_last_sn - c4_last.ack_sn;
+  assign c4_high8   = (c4_feedback_sn[7:0] > c4_last_sn[7:0]) ? c4_last_sn[15:8] - 8'd1 : c4_last_sn[15:8];
+  assign c4_high4   = (c4_feedback_sn[11:0] > c4_last_sn[11:0]) ? c4_last_sn[15:12] - 4'd1 : c4_last_sn[15:12];
+
+  always_comb begin
+    case (c4_feedback_width)
+      2'd0: begin
+        c4_ack_usable = c4_moved[15:8] == 8'd0;
+        c4_acked_sn   = {c4_high8, c4_feedback_sn[7:0]};
+      end
+      2'd1: begin
+        c4_ack_usable = c4_moved[15:12] == 4'd0;
+        c4_acked_sn   = {c4_high4, c4_feedback_sn[11:0]};
+      end
+      2'd2: begin
+        c4_ack_usable = 1'b1;
+        c4_acked_sn   = c4_feedback_sn;
+      end
+      default: begin
+        c4_ack_usable = 1'b0;
+        c4_acked_sn   = c4_feedback_sn;
+      end
+    endcase
+  end
+
   // ==========================================================================
   // C5: feedback, state, packet choice
   // ==========================================================================
@@ -1009,7 +1047,8 @@ module rohc_cmp
   logic            s5_ir_due;
   logic            s5_dyn_due;
   logic [1:0]      s5_feedback_kind;
-  logic            s5_feedback_has_sn;
+  logic            s5_ack_usable;
+  logic [15:0]     s5_acked_sn;
   logic [1:0]      s5_feedback_mode;
   logic [DEPTH*3-1:0]  s5_sn_age;
   logic [DEPTH*12-1:0] s5_ts_age;
@@ -1040,7 +1079,8 @@ module rohc_cmp
     s5_ir_due            <= c4_ir_due;
     s5_dyn_due           <= c4_dyn_due;
     s5_feedback_kind     <= c4_feedback_kind;
-    s5_feedback_has_sn   <= c4_feedback_width != 2'd3;
+    s5_ack_usable        <= c4_ack_usable;
+    s5_acked_sn          <= c4_acked_sn;
     s5_feedback_mode     <= c4_feedback_mode;
     s5_sn_age            <= c4_sn_age;
     s5_ts_age            <= c4_ts_age;
@@ -1064,6 +1104,7 @@ module rohc_cmp
   logic [15:0] c5_since_dyn;
   logic [3:0]  c5_window_count;
   logic [3:0]  c5_state_entries;
+  logic [15:0] c5_ack_sn;
 
   rohc_cmp_classify #(
     .DEPTH (DEPTH)
@@ -1077,8 +1118,10 @@ module rohc_cmp
     .last_since_dyn     (s5_last.since_dyn),
     .last_window_count  (s5_last.window_count),
     .last_state_entries (s5_last.state_entries),
+    .last_ack_sn        (s5_last.ack_sn),
     .feedback_kind      (s5_feedback_kind),
-    .feedback_has_sn    (s5_feedback_has_sn),
+    .ack_usable         (s5_ack_usable),
+    .acked_sn           (s5_acked_sn),
     .feedback_mode      (s5_feedback_mode),
     .ack_match          (s5_ack_age),
     .reseed             (s5_reseed),
@@ -1087,6 +1130,7 @@ module rohc_cmp
     .dynamic_change     (s5_dynamic_change),
     .class_b            (!s5_dynamic.ipv6 && !s5_rnd),
     .marker             (s5_dynamic.marker),
+    .sn                 (s5_dynamic.sn),
     .sn_fits            (s5_sn_age),
     .ts_fits            (s5_ts_age),
     .offset_fits        (s5_offset_age),
@@ -1105,7 +1149,8 @@ module rohc_cmp
     .since_ir           (c5_since_ir),
     .since_dyn          (c5_since_dyn),
     .window_count       (c5_window_count),
-    .state_entries      (c5_state_entries)
+    .state_entries      (c5_state_entries),
+    .ack_sn             (c5_ack_sn)
   );
 
   // ==========================================================================
@@ -1140,6 +1185,7 @@ module rohc_cmp
   logic [15:0]     s6_since_dyn;
   logic [3:0]      s6_window_count;
   logic [3:0]      s6_state_entries;
+  logic [15:0]     s6_ack_sn;
 
   always_ff @(posedge bank_clock[6]) begin
     s6_ident         <= s5_ident;
@@ -1170,6 +1216,7 @@ module rohc_cmp
     s6_since_dyn     <= c5_since_dyn;
     s6_window_count  <= c5_window_count;
     s6_state_entries <= c5_state_entries;
+    s6_ack_sn        <= c5_ack_sn;
   end
 
   assign stage_context[6] = s6_ident.side.context_id;
@@ -1197,6 +1244,7 @@ module rohc_cmp
     c6_static.source_port      = s6_fields.source_port;
 
     c6_base               = '0;
+    c6_base.ack_sn        = s6_ack_sn;
     c6_base.state_entries = s6_state_entries;
     c6_base.rnd           = s6_rnd;
     c6_base.position      = s6_position;

@@ -17,11 +17,13 @@ module rohc_cmp_classify
   input  logic [15:0]      last_since_dyn,
   input  logic [3:0]       last_window_count,
   input  logic [3:0]       last_state_entries,
+  input  logic [15:0]      last_ack_sn,
 
   // Pending feedback, window in age order (0 newest)
   input  logic [1:0]       feedback_kind,
-  input  logic             feedback_has_sn,
   input  logic [1:0]       feedback_mode,
+  input  logic             ack_usable,
+  input  logic [15:0]      acked_sn,
   input  logic [DEPTH-1:0] ack_match,
 
   // Header
@@ -31,6 +33,7 @@ module rohc_cmp_classify
   input  logic             dynamic_change,
   input  logic             class_b,
   input  logic             marker,
+  input  logic [15:0]      sn,
   input  logic [DEPTH*3-1:0]  sn_fits,        // k 4, 6, 14
   input  logic [DEPTH*12-1:0] ts_fits,        // k 5, 6, 7, 12, 13, 14, 19, 20, 21, 26, 27, 29
   input  logic [DEPTH*2-1:0]  offset_fits,    // k 0, 5
@@ -55,21 +58,23 @@ module rohc_cmp_classify
   output logic [15:0]      since_ir,
   output logic [15:0]      since_dyn,
   output logic [3:0]       window_count,
-  output logic [3:0]       state_entries
+  output logic [3:0]       state_entries,
+  output logic [15:0]      ack_sn
 );
 
   // --------------------------------------------------------------------------
   // Reset and feedback
   // --------------------------------------------------------------------------
 
-  logic [1:0] fb_state;
-  logic [3:0] fb_count;
-  logic       fb_o_mode;
-  logic [3:0] fb_window;
-  logic       mode_change;
-  logic [3:0] trim_count;
-  logic       trim_found;
-  logic       ack_current;
+  logic [1:0]  fb_state;
+  logic [3:0]  fb_count;
+  logic        fb_o_mode;
+  logic [3:0]  fb_window;
+  logic [15:0] fb_ack_sn;
+  logic        mode_change;
+  logic [3:0]  trim_count;
+  logic        trim_found;
+  logic        ack_current;
 
   // Oldest valid entry whose SN matches the acknowledged bits. With a
   // repeated SN the ACK cannot tell which copy arrived, so both stay.
@@ -93,11 +98,13 @@ module rohc_cmp_classify
     fb_count  = last_count;
     fb_o_mode = last_o_mode;
     fb_window = last_window_count;
+    fb_ack_sn = last_ack_sn;
     if (reset) begin
       fb_state  = STATE_IR;
       fb_count  = 4'd0;
       fb_o_mode = 1'b0;
       fb_window = 4'd0;
+      fb_ack_sn = sn;
     end else begin
       if (mode_change) begin
         fb_o_mode = feedback_mode == 2'd2;
@@ -114,10 +121,11 @@ module rohc_cmp_classify
           fb_state = STATE_FO;
         fb_count = 4'd0;
       end
-      if (feedback_kind == 2'd1 && fb_o_mode && !mode_change) begin
-        if (feedback_has_sn && trim_found)
+      if (feedback_kind == 2'd1 && ack_usable && fb_o_mode && !mode_change) begin
+        fb_ack_sn = acked_sn;
+        if (trim_found)
           fb_window = trim_count;
-        if (feedback_has_sn && ack_current) begin
+        if (ack_current) begin
           fb_state = STATE_SO;
           fb_count = 4'd0;
         end
@@ -303,6 +311,7 @@ module rohc_cmp_classify
 
   assign repeat_limit = (cfg_repeat == 4'd0) ? 4'd1 : cfg_repeat;
   assign o_mode       = fb_o_mode;
+  assign ack_sn       = fb_ack_sn;
   assign window_count = (entries == 4'(DEPTH)) ? entries : entries + 4'd1;
 
   // Entries sent in the present state, this header's included

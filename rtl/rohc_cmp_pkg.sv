@@ -70,7 +70,8 @@ package rohc_cmp_pkg;
 
   // u_dyn0
   typedef struct packed {
-    logic [24:0] spare;
+    logic [8:0]  spare;
+    logic [15:0] ack_sn;
     logic [3:0]  state_entries;
     logic        rnd;
     logic [2:0]  position;

@@ -582,10 +582,11 @@
 
     run_feedback_sweep();
 
-    // ACKs that arrive late
+    // ACKs that arrive late or after the SN has moved past their width
     forward_feedback = 1'b0;
     ack_state_case(110);
     ack_trim_case(111);
+    ack_guard_case(112);
     forward_feedback = 1'b1;
   endtask
 
@@ -1016,6 +1017,26 @@
     drain();
     deliver_feedback(late);
     offer_exact(ctx, want(TYPE_UO1, STATE_SO, 1'b1));
+    warm({ctx}, 4);
+  endtask
+
+  // An ACK is used, then 300 headers pass without feedback before a
+  // STATIC-NACK and an IR. The 8-bit ACK of that IR comes after the SN has
+  // moved by 2^8 or more since the ACK used, so it is ignored.
+  task automatic ack_guard_case(int ctx);
+    logic [15:0] sn;
+    flows[ctx] = default_flow(ctx);
+    warm({ctx}, 8);
+    deliver_feedback(feedback_word(ctx, ACK_ACK, MODE_O, SNW_NONE, 16'd0));
+    warm({ctx}, 4);
+    deliver_feedback(feedback_word(ctx, ACK_ACK, MODE_NONE, SNW_16, last_sn(ctx)));
+    warm({ctx}, 300);
+    deliver_feedback(feedback_word(ctx, ACK_STATIC_NACK, MODE_NONE, SNW_NONE, 16'd0));
+    offer_exact(ctx, want(TYPE_IR, STATE_IR, 1'b1));
+    drain();
+    sn = last_sn(ctx);
+    deliver_feedback(feedback_word(ctx, ACK_ACK, MODE_NONE, SNW_8, {8'd0, sn[7:0]}));
+    offer_exact(ctx, want(TYPE_IR, STATE_IR, 1'b1));
     warm({ctx}, 4);
   endtask
 

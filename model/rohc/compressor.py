@@ -41,6 +41,7 @@ class CompressorContext:
     ts_left: int = 0
     stride: int = 0
     last_sn: int = 0
+    ack_sn: int = 0
     last_ts: int = 0
     last_ts_scaled: int = 0
     last_ip_id: int = 0
@@ -132,6 +133,7 @@ class Compressor:
         context.valid = True
         context.static_key = header.static_key()
         context.last_sn = header.sn
+        context.ack_sn = header.sn
         context.last_ts = header.ts
         context.last_ip_id = header.ip_id
 
@@ -161,8 +163,12 @@ class Compressor:
             context.count = 0
             self.restart(context)
         elif pending.kind == ACK_ACK and not mode_changed and context.mode == MODE_O:
-            if pending.width is not None:
+            # An ACK is used only while the SN has moved by less than 2^k
+            # since the last ACK used, so that its k bits name one header
+            moved = (context.last_sn - context.ack_sn) & 0xFFFF
+            if pending.width is not None and moved < 1 << pending.width:
                 mask = (1 << pending.width) - 1
+                context.ack_sn = (context.last_sn - ((context.last_sn - pending.sn) & mask)) & 0xFFFF
                 for index in range(len(context.window)):
                     if context.window[index][0] & mask == pending.sn:
                         del context.window[:index]
