@@ -52,6 +52,11 @@ vectors        Every case of ``tests/cases/`` on both directions: cmp_out,      
                counters over AXI. Cases mix IPv4 and IPv6, small and large
                CIDs, random IP-ID offsets, U-mode and O-mode. Headers of three
                contexts are offered at spacings of 2 to 10 cycles (P1, P10).
+               ``o_mode_ack`` takes the compressor through the ACK rules of
+               the protocol specification, section 10.1: 8-bit SN bits
+               completed across an octet boundary, a late ACK after a lost
+               change, an ACK of one of two headers with one SN, and an
+               ACK ignored by the guard.
 loopback       ``cmp_out`` feeds ``dcp_in`` and ``fb_out`` feeds ``fb_in``       passed
                through a bench channel that drops packets and words at random.
                Every rebuilt header equals the original. ACK, NACK,

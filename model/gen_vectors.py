@@ -237,6 +237,64 @@ def o_mode():
     return case
 
 
+def o_mode_ack():
+    case = Case("o_mode_ack")
+    flow = flows.Flow(613, 4, sn=0xF0E0)
+    context = 113
+
+    def send(count=1, channel="deliver", **step):
+        for _ in range(count):
+            flow.step(**step)
+            case.offer(flow.packet(), context, 1, context, channel=channel)
+
+    def ack(width, sn):
+        bits = sn & ((1 << (8, 12, 16)[width]) - 1)
+        case.feedback(context | (bits << 8) | (width << 24))
+
+    case.offer(flow.packet(), context, 1, context, new_flow=1)
+    send(4)
+    case.feedback(context | (3 << 24) | (2 << 26))
+    send(5)
+
+    # 8-bit ACK whose bits exceed the low octet of the last SN, then an
+    # 8-bit ACK of an IR-DYN after a TTL change, which moves up to SO
+    jump = (0xFF - flow.sn) & 0xFF
+    send(1, sn=jump, ts=flow.stride, ip_id=jump)
+    acked = flow.sn
+    send(2)
+    ack(0, acked)
+    send(1)
+    flow.set(ttl=63)
+    send(1)
+    ack(0, flow.sn)
+    send(2)
+
+    # ACK of a header sent in SO after the lost IR-DYN of a TTL change
+    send(1, sn=19, ts=flow.stride, ip_id=19)
+    late = flow.sn
+    flow.set(ttl=62)
+    send(1, channel="lose")
+    ack(2, late)
+    send(4)
+
+    # ACK of the first of two headers with one SN, the second lost
+    send(1, sn=19, ts=flow.stride, ip_id=19)
+    first = flow.sn
+    send(1, channel="lose", sn=0, ts=0, ip_id=1)
+    ack(2, first)
+    send(4)
+
+    # 8-bit ACK of an IR after the SN has moved by 300 since the last ACK used
+    ack(2, flow.sn)
+    send(1)
+    send(2, sn=150, ts=flow.stride, ip_id=150)
+    case.feedback(context | (2 << 28) | (3 << 24))
+    send(1)
+    ack(0, flow.sn)
+    send(4)
+    return case
+
+
 def ts_seed():
     case = Case("ts_seed")
     flow = flows.Flow(77, 4, ts=random.Random(5).getrandbits(32))
@@ -461,6 +519,7 @@ CASES = {
     "u_ipv4": lambda: unidirectional("u_ipv4", 4, 1000),
     "u_ipv6": lambda: unidirectional("u_ipv6", 6, 2000),
     "o_mode": o_mode,
+    "o_mode_ack": o_mode_ack,
     "ts_seed": ts_seed,
     "static_change": static_change,
     "long_ir": long_ir,
