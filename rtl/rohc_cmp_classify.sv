@@ -16,11 +16,14 @@ module rohc_cmp_classify
   input  logic [15:0]      last_since_ir,
   input  logic [15:0]      last_since_dyn,
   input  logic [3:0]       last_window_count,
+  input  logic [3:0]       last_state_entries,
+  input  logic [15:0]      last_ack_sn,
 
   // Pending feedback, window in age order (0 newest)
   input  logic [1:0]       feedback_kind,
-  input  logic             feedback_has_sn,
   input  logic [1:0]       feedback_mode,
+  input  logic             ack_usable,
+  input  logic [15:0]      acked_sn,
   input  logic [DEPTH-1:0] ack_match,
 
   // Header
@@ -30,6 +33,7 @@ module rohc_cmp_classify
   input  logic             dynamic_change,
   input  logic             class_b,
   input  logic             marker,
+  input  logic [15:0]      sn,
   input  logic [DEPTH*3-1:0]  sn_fits,        // k 4, 6, 14
   input  logic [DEPTH*12-1:0] ts_fits,        // k 5, 6, 7, 12, 13, 14, 19, 20, 21, 26, 27, 29
   input  logic [DEPTH*2-1:0]  offset_fits,    // k 0, 5
@@ -53,26 +57,31 @@ module rohc_cmp_classify
   output logic             o_mode,
   output logic [15:0]      since_ir,
   output logic [15:0]      since_dyn,
-  output logic [3:0]       window_count
+  output logic [3:0]       window_count,
+  output logic [3:0]       state_entries,
+  output logic [15:0]      ack_sn
 );
 
   // --------------------------------------------------------------------------
   // Reset and feedback
   // --------------------------------------------------------------------------
 
-  logic [1:0] fb_state;
-  logic [3:0] fb_count;
-  logic       fb_o_mode;
-  logic [3:0] fb_window;
-  logic       mode_change;
-  logic [3:0] trim_count;
-  logic       trim_found;
+  logic [1:0]  fb_state;
+  logic [3:0]  fb_count;
+  logic        fb_o_mode;
+  logic [3:0]  fb_window;
+  logic [15:0] fb_ack_sn;
+  logic        mode_change;
+  logic [3:0]  trim_count;
+  logic        trim_found;
+  logic        ack_current;
 
-  // Newest valid entry whose SN matches the acknowledged bits
+  // Oldest valid entry whose SN matches the acknowledged bits. With a
+  // repeated SN the ACK cannot tell which copy arrived, so both stay.
   always_comb begin
     trim_found = 1'b0;
     trim_count = last_window_count;
-    for (int a = DEPTH - 1; a >= 0; a--) begin
+    for (int a = 0; a < DEPTH; a++) begin
       if (ack_match[a] && 4'(a) < last_window_count) begin
         trim_found = 1'b1;
         trim_count = 4'(a + 1);
@@ -80,6 +89,8 @@ module rohc_cmp_classify
     end
   end
 
+  // The newest state_entries entries were sent in the present state
+  assign ack_current = trim_found && trim_count <= last_state_entries;
   assign mode_change = feedback_mode != 2'd0 && (feedback_mode == 2'd2) != last_o_mode;
 
   always_comb begin
@@ -87,11 +98,13 @@ module rohc_cmp_classify
     fb_count  = last_count;
     fb_o_mode = last_o_mode;
     fb_window = last_window_count;
+    fb_ack_sn = last_ack_sn;
     if (reset) begin
       fb_state  = STATE_IR;
       fb_count  = 4'd0;
       fb_o_mode = 1'b0;
       fb_window = 4'd0;
+      fb_ack_sn = sn;
     end else begin
       if (mode_change) begin
         fb_o_mode = feedback_mode == 2'd2;
@@ -108,11 +121,14 @@ module rohc_cmp_classify
           fb_state = STATE_FO;
         fb_count = 4'd0;
       end
-      if (feedback_kind == 2'd1 && fb_o_mode && !mode_change) begin
-        if (feedback_has_sn && trim_found)
+      if (feedback_kind == 2'd1 && ack_usable && fb_o_mode && !mode_change) begin
+        fb_ack_sn = acked_sn;
+        if (trim_found)
           fb_window = trim_count;
-        fb_state = STATE_SO;
-        fb_count = 4'd0;
+        if (ack_current) begin
+          fb_state = STATE_SO;
+          fb_count = 4'd0;
+        end
       end
     end
   end
@@ -290,10 +306,18 @@ module rohc_cmp_classify
   // --------------------------------------------------------------------------
 
   logic [3:0] repeat_limit;
+  logic       restart;
+  logic [3:0] kept_entries;
 
   assign repeat_limit = (cfg_repeat == 4'd0) ? 4'd1 : cfg_repeat;
   assign o_mode       = fb_o_mode;
+  assign ack_sn       = fb_ack_sn;
   assign window_count = (entries == 4'(DEPTH)) ? entries : entries + 4'd1;
+
+  // Entries sent in the present state, this header's included
+  assign restart       = reset || mode_change || feedback_kind == 2'd2 || feedback_kind == 2'd3 || dynamic_change;
+  assign kept_entries  = restart ? 4'd0 : last_state_entries;
+  assign state_entries = (kept_entries >= 4'(DEPTH)) ? 4'(DEPTH) : kept_entries + 4'd1;
 
   always_comb begin
     state = pre_state;

@@ -41,6 +41,7 @@ class CompressorContext:
     ts_left: int = 0
     stride: int = 0
     last_sn: int = 0
+    ack_sn: int = 0
     last_ts: int = 0
     last_ts_scaled: int = 0
     last_ip_id: int = 0
@@ -132,8 +133,15 @@ class Compressor:
         context.valid = True
         context.static_key = header.static_key()
         context.last_sn = header.sn
+        context.ack_sn = header.sn
         context.last_ts = header.ts
         context.last_ip_id = header.ip_id
+
+    @staticmethod
+    def restart(context):
+        # Entries sent before a mode change, NACK, STATIC-NACK or dynamic
+        # change no longer count as sent in the present state
+        context.window = [entry[:3] + (False,) for entry in context.window]
 
     def apply_feedback(self, context):
         pending = context.pending
@@ -144,22 +152,30 @@ class Compressor:
             if context.state == STATE_SO:
                 context.state = STATE_FO
             context.count = 0
+            self.restart(context)
         if pending.kind == ACK_STATIC_NACK:
             context.state = STATE_IR
             context.count = 0
+            self.restart(context)
         elif pending.kind == ACK_NACK:
             if context.state == STATE_SO:
                 context.state = STATE_FO
             context.count = 0
+            self.restart(context)
         elif pending.kind == ACK_ACK and not mode_changed and context.mode == MODE_O:
-            if pending.width is not None:
+            # An ACK is used only while the SN has moved by less than 2^k
+            # since the last ACK used, so that its k bits name one header
+            moved = (context.last_sn - context.ack_sn) & 0xFFFF
+            if pending.width is not None and moved < 1 << pending.width:
                 mask = (1 << pending.width) - 1
-                for index in range(len(context.window) - 1, -1, -1):
+                context.ack_sn = (context.last_sn - ((context.last_sn - pending.sn) & mask)) & 0xFFFF
+                for index in range(len(context.window)):
                     if context.window[index][0] & mask == pending.sn:
                         del context.window[:index]
+                        if context.window[0][3]:
+                            context.state = STATE_SO
+                            context.count = 0
                         break
-            context.state = STATE_SO
-            context.count = 0
 
     def timestamp_step(self, context, header, reset):
         if reset:
@@ -202,6 +218,7 @@ class Compressor:
             if context.state == STATE_SO:
                 context.state = STATE_FO
             context.count = 0
+            self.restart(context)
 
         offset = (header.ip_id - header.sn) & 0xFFFF
         u_mode = context.mode == MODE_U
@@ -223,7 +240,7 @@ class Compressor:
             packet = self.initialization(header, rnd, context, large, cid, False)
 
         # Context update
-        context.window.append((header.sn, ts_scaled, offset))
+        context.window.append((header.sn, ts_scaled, offset, True))
         del context.window[:-self.window_depth]
         if context.state in (STATE_IR, STATE_FO):
             context.count += 1
