@@ -39,7 +39,7 @@ REDUCED = {
 }
 
 # Streams that stand as known misses
-KNOWN = {"previous_stride"}
+KNOWN = set()
 
 
 # ----------------------------------------------------------------------------

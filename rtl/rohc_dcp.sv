@@ -232,6 +232,7 @@ module rohc_dcp
   logic        seed_merge;
   logic [2:0]  merge_tag;
   logic [31:0] merge_value;
+  logic [15:0] merge_remainder;
 
   // ==========================================================================
   // D1: packet type and positions
@@ -787,8 +788,8 @@ module rohc_dcp
   // TS_OFFSET that the current reference's own TS implies
   assign previous_base = d4_dyn.ts - (d4_dyn.current.ts_scaled - d4_dyn.prev.ts_scaled) * {16'd0, d4_stride};
 
-  // The context's TS_OFFSET less that implied TS_OFFSET, kept in the
-  // SN-distance field while the row awaits no seed. It applies to scaled
+  // The context's TS_OFFSET less that implied TS_OFFSET, kept in the seed
+  // fields while the row awaits no seed. It applies to scaled
   // bits only, told from the registered fields of both layouts, so the
   // selected fields that steer the products carry no extra load.
   function automatic logic scaled_bits(input fields_t f);
@@ -798,7 +799,7 @@ module rohc_dcp
   logic scaled_d4;
 
   assign scaled_d4    = s4_use_b ? scaled_bits(s4_fields_b) : scaled_bits(s4_fields_a);
-  assign offset_shift = (scaled_d4 && !d4_dyn.seed_wait) ? {{8{d4_dyn.seed_delta[23]}}, d4_dyn.seed_delta} : 32'd0;
+  assign offset_shift = (scaled_d4 && !d4_dyn.seed_wait) ? d4_dyn.seed : 32'd0;
 
   rohc_dcp_candidate u_candidate_reference (
     .fields          (d4_fields),
@@ -946,7 +947,7 @@ module rohc_dcp
     same      = f.sn_bits == d.current.sn && step == 33'd0;
     next      = f.sn_bits == d.current.sn + 16'd1 && step == {17'd0, d.stride};
     span      = ({17'd0, d.current.ts_scaled} + 49'd1) * {33'd0, d.stride};
-    quotient  = d.seed_wait ? !d.seed_wrapped : span <= 49'h1_0000_0000;
+    quotient  = d.seed_wait ? !d.seed.wrapped : span <= 49'h1_0000_0000;
     continues = d4_row.valid && f.chain && f.stride == d.stride && d.stride != 16'd0 &&
                 (d.seed_valid || d.seed_wait) && quotient && (same || next);
   endfunction
@@ -1086,6 +1087,7 @@ module rohc_dcp
   logic [15:0] divider_addend;
   logic        divider_valid;
   logic [31:0] divider_result;
+  logic [15:0] divider_remainder;
 
   // A division granted in D5 starts before the verdict and takes the first
   // candidate's TS. When another candidate with another TS wins, the header
@@ -1133,16 +1135,19 @@ module rohc_dcp
     .divisor3     ({2'd0, divider_divisor} + {1'b0, divider_divisor, 1'b0}),
     .addend       (divider_addend),
     .result_valid (divider_valid),
-    .ts_scaled    (divider_result)
+    .ts_scaled    (divider_result),
+    .remainder    (divider_remainder)
   );
 
   logic [3:0]  seed_queue_valid;
   logic [34:0] seed_queue [4];
+  logic [15:0] seed_remainder [4];
   logic        seed_take;
   logic        queue_pop;
   logic        queue_arrive;
   logic [3:0]  queue_shifted_valid;
   logic [34:0] queue_shifted [4];
+  logic [15:0] remainder_shifted [4];
   logic [3:0]  queue_target;
   logic [2:0]  divider_tag;
   logic [2:0]  tag_pipe [5];
@@ -1165,9 +1170,11 @@ module rohc_dcp
       if (i == 3) begin
         queue_shifted_valid[i] = !queue_pop && seed_queue_valid[i];
         queue_shifted[i]       = seed_queue[i];
+        remainder_shifted[i]   = seed_remainder[i];
       end else begin
         queue_shifted_valid[i] = queue_pop ? seed_queue_valid[i+1] : seed_queue_valid[i];
         queue_shifted[i]       = queue_pop ? seed_queue[i+1] : seed_queue[i];
+        remainder_shifted[i]   = queue_pop ? seed_remainder[i+1] : seed_remainder[i];
       end
     end
     for (int i = 0; i < 4; i++) begin
@@ -1189,7 +1196,8 @@ module rohc_dcp
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      seed_queue[i] <= queue_target[i] ? {divider_tag, divider_result} : queue_shifted[i];
+      seed_queue[i]     <= queue_target[i] ? {divider_tag, divider_result} : queue_shifted[i];
+      seed_remainder[i] <= queue_target[i] ? divider_remainder : remainder_shifted[i];
     end
   end
 
@@ -1252,6 +1260,8 @@ module rohc_dcp
     .fields          (s5_fields),
     .crc8_ok         (s5_crc8_ok),
     .row             (d5_row),
+    .row_registered  (s5_row_dyn),
+    .merge_remainder (merge_remainder),
     .fixed_final     (s5_fixed),
     .cfg_request_o   (cfg_request_o),
     .sn              (s5_sn),
@@ -1323,6 +1333,9 @@ module rohc_dcp
   assign merge_tag   = seed_queue[0][34:32];
   assign merge_value = seed_queue[0][31:0];
 
+  // TS less TS_SCALED x TS_STRIDE of every row that takes the result
+  assign merge_remainder = seed_remainder[0];
+
   function automatic dyn_row_t merge(input dyn_row_t d, input logic go, input logic [2:0] tag,
                                      input logic [31:0] value);
     dyn_row_t m;
@@ -1330,10 +1343,10 @@ module rohc_dcp
     if (go && d.seed_wait && d.seed_tag == tag) begin
       m.seed_wait         = 1'b0;
       m.seed_valid        = 1'b1;
-      m.seed_delta        = 24'd0;
-      m.current.ts_scaled = value + {8'd0, d.seed_delta};
-      if (d.seed_chain) begin
-        m.prev.ts_scaled  = value + {8'd0, d.seed_delta};
+      m.seed              = '0;
+      m.current.ts_scaled = value + {8'd0, d.seed.delta};
+      if (d.seed.chain) begin
+        m.prev.ts_scaled  = value + {8'd0, d.seed.delta};
         m.prev_seed_valid = 1'b1;
       end
     end
@@ -1391,11 +1404,14 @@ module rohc_dcp
     if (kill_of(s5_meta.ctx)) begin
       d6_next.row_valid = 1'b0;
     end
+    // The seed fields become the offset shift, zero. A header that divides
+    // carries no shift, so only the chain mark needs clearing.
     if ((take5 || s5_seed_taken) && d5_seed_apply) begin
       d6_next.dyn.seed_wait         = 1'b0;
+      d6_next.dyn.seed.chain        = 1'b0;
       d6_next.dyn.seed_valid        = 1'b1;
       d6_next.dyn.current.ts_scaled = s5_seed_taken ? s5_seed_value : merge_value;
-      if (d5_update.dyn.seed_chain) begin
+      if (d5_update.dyn.seed.chain) begin
         d6_next.dyn.prev.ts_scaled  = s5_seed_taken ? s5_seed_value : merge_value;
         d6_next.dyn.prev_seed_valid = 1'b1;
       end

@@ -13,7 +13,8 @@ module rohc_dcp_divider (
   input  logic [17:0] divisor3,
   input  logic [15:0] addend,
   output logic        result_valid,
-  output logic [31:0] ts_scaled
+  output logic [31:0] ts_scaled,
+  output logic [15:0] remainder
 );
 
   // The stages step in every cycle, whether the pipeline holds or not. The
@@ -143,5 +144,6 @@ module rohc_dcp_divider (
   // The result is registered by its queue entry
   assign result_valid = stage_valid[STAGES-2];
   assign ts_scaled    = last[31:0] + {16'd0, stage_state[STAGES-2].addend};
+  assign remainder    = last[47:32];
 
 endmodule

@@ -34,34 +34,41 @@ package rohc_dcp_pkg;
     logic [15:0] sn;
   } reference_t;
 
-  // Dynamic row: u_dyn0 holds the two references, u_dyn1 the rest.
-  // seed_wait marks a TS_SCALED that is still in the divider: it becomes the
-  // result of division seed_tag plus seed_delta. seed_wrapped marks a TS
-  // that passed 2^32 since the divided one. These fields never reach the
-  // macro set, because a row is written only after its seed is in. Without
-  // an awaited seed, seed_delta holds the offset shift: the context's
-  // TS_OFFSET less the one that the reference's TS and TS_SCALED imply.
+  // Fields of an awaited seed, which share their bits with the offset
+  // shift. The result of the division becomes TS_SCALED plus delta, of the
+  // previous reference as well with chain, and wrapped marks a TS that
+  // passed 2^32 since the divided one.
   typedef struct packed {
-    logic        seed_wait;
-    logic        seed_chain;
-    logic [2:0]  seed_tag;
-    logic        seed_wrapped;
+    logic        chain;
+    logic        wrapped;
     logic [5:0]  spare;
-    logic [23:0] seed_delta;
-    logic [1:0]  nack_sent;
-    logic        o_mode;
-    logic [1:0]  failures;
-    logic [1:0]  state;
-    logic        udp_checksum;
-    logic        nbo;
-    logic        rnd;
-    logic        prev_seed_valid;
-    logic        seed_valid;
-    logic [15:0] stride;
-    logic [31:0] prev_ts;
-    logic [31:0] ts;
-    reference_t  prev;
-    reference_t  current;
+    logic [23:0] delta;
+  } seed_fields_t;
+
+  // Dynamic row: u_dyn0 holds the two references, u_dyn1 the rest.
+  // seed_wait marks a TS_SCALED that is still in the divider, the result of
+  // division seed_tag. The wait never reaches the macro set, because a row
+  // is written only after its seed is in. Without an awaited seed, the 32
+  // bits of seed hold the offset shift: the context's TS_OFFSET less the
+  // one that the reference's TS and TS_SCALED imply.
+  typedef struct packed {
+    logic         seed_wait;
+    logic [2:0]   seed_tag;
+    seed_fields_t seed;
+    logic [1:0]   nack_sent;
+    logic         o_mode;
+    logic [1:0]   failures;
+    logic [1:0]   state;
+    logic         udp_checksum;
+    logic         nbo;
+    logic         rnd;
+    logic         prev_seed_valid;
+    logic         seed_valid;
+    logic [15:0]  stride;
+    logic [31:0]  prev_ts;
+    logic [31:0]  ts;
+    reference_t   prev;
+    reference_t   current;
   } dyn_row_t;
 
   // Whole context as it travels with a header

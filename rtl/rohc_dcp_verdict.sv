@@ -13,6 +13,8 @@ module rohc_dcp_verdict
   input  fields_t          fields,
   input  logic             crc8_ok,
   input  row_t             row,
+  input  dyn_row_t         row_registered,
+  input  logic [15:0]      merge_remainder,
   input  static_row_t      fixed_final,
   input  logic             cfg_request_o,
   input  logic [2:0][15:0] sn,
@@ -146,12 +148,16 @@ module rohc_dcp_verdict
   logic [2:0]       final_known;
   logic [1:0][23:0] inherited_delta;
   logic [1:0]       inherited_wrap;
-  logic [23:0]      kept_shift;
-  logic [23:0]      repair_base;
+  logic [31:0]      kept_shift;
+  logic [31:0]      current_offset;
+  logic [31:0]      previous_part;
   logic             repair_known;
-  logic [23:0]      repair_shift;
+  logic [31:0]      repair_shift;
+  logic             merging;
+  logic             merged_known;
+  logic [31:0]      merged_shift;
   logic             carried;
-  logic [2:0][23:0] final_shift;
+  logic [2:0][31:0] final_shift;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -179,8 +185,8 @@ module rohc_dcp_verdict
     // divided TS, so the quotient plus the SN distance may no longer be
     // TS div TS_STRIDE and the row is not continued until the seed is in
     for (int c = 0; c < 2; c++) begin
-      inherited_delta[c] = row.dyn.seed_delta + {8'd0, sn[c] - row.dyn.current.sn};
-      inherited_wrap[c]  = row.dyn.seed_wrapped || ts[c] < row.dyn.ts;
+      inherited_delta[c] = row.dyn.seed.delta + {8'd0, sn[c] - row.dyn.current.sn};
+      inherited_wrap[c]  = row.dyn.seed.wrapped || ts[c] < row.dyn.ts;
     end
   end
 
@@ -188,16 +194,30 @@ module rohc_dcp_verdict
   // reference's TS and TS_SCALED imply. Only a header without TS bits that
   // keeps TS_SCALED on its reference carries it on. A repair by the previous
   // reference makes that reference's TS the current one, while the context's
-  // TS_OFFSET stays, so the shift becomes the previous reference's scaled
-  // base (as in D4) plus the shift, less its TS. It is formed from the row
-  // and a seed merged in this cycle, apart from the CRC, so only the winner
-  // select follows the CRC compare. A reference that still awaits its seed
-  // leaves the shift unknown, and it is dropped.
-  assign kept_shift   = row.dyn.seed_wait ? 24'd0 : row.dyn.seed_delta;
-  assign repair_base  = row.dyn.ts[23:0] -
-                        24'((row.dyn.current.ts_scaled[23:0] - row.dyn.prev.ts_scaled[23:0]) * row.dyn.stride);
-  assign repair_known = !row.dyn.seed_wait && row.dyn.seed_valid && row.dyn.prev_seed_valid;
-  assign repair_shift = repair_base + kept_shift - row.dyn.prev_ts[23:0];
+  // TS_OFFSET stays, so the shift becomes the context's TS_OFFSET (the
+  // current reference's implied one plus the shift) less the previous
+  // reference's implied one. Both come from the D5 row register, apart from
+  // the CRC, so only the winner select follows the CRC compare.
+  assign kept_shift     = row_registered.seed_wait ? 32'd0 : row_registered.seed;
+  assign current_offset = row_registered.ts -
+                          row_registered.current.ts_scaled * {16'd0, row_registered.stride} + kept_shift;
+  assign previous_part  = row_registered.prev.ts_scaled * {16'd0, row_registered.stride} -
+                          row_registered.prev_ts;
+  assign repair_known   = !row_registered.seed_wait && row_registered.seed_valid &&
+                          row_registered.prev_seed_valid;
+  assign repair_shift   = current_offset + previous_part;
+
+  // A seed merged in this cycle leaves the shift zero, and the current
+  // reference's implied TS_OFFSET is the division's remainder, because every
+  // row that waits for a tag keeps TS = dividend + SN distance x TS_STRIDE
+  // with the divisor as its stride. The remainder enters after the products
+  // so that the queue head stays off them. A chain seed sets both
+  // references, so their distance is zero. A reference whose seed is still
+  // in the divider leaves the shift unknown, and it is dropped.
+  assign merging      = row_registered.seed_wait && !row.dyn.seed_wait;
+  assign merged_known = row_registered.seed.chain || row_registered.prev_seed_valid;
+  assign merged_shift = row_registered.seed.chain ? row_registered.ts - row_registered.prev_ts :
+                                                    {16'd0, merge_remainder} + previous_part;
   assign carried      = !chain && fields.ts_k == 6'd0 && !fields.stride_v && !divided && stride != 16'd0;
 
   always_comb begin
@@ -205,7 +225,9 @@ module rohc_dcp_verdict
     if (carried) begin
       final_shift[0] = kept_shift;
       final_shift[1] = kept_shift;
-      if (repair_known) begin
+      if (merging) begin
+        final_shift[2] = merged_known ? merged_shift : 32'd0;
+      end else if (repair_known) begin
         final_shift[2] = repair_shift;
       end
     end
@@ -257,19 +279,17 @@ module rohc_dcp_verdict
       update.dyn.failures     = 2'd0;
       update.dyn.nack_sent    = 2'd0;
       update.dyn.seed_wait    = 1'b0;
-      update.dyn.seed_chain   = 1'b0;
       update.dyn.seed_tag     = seed_tag;
-      update.dyn.seed_delta   = final_shift[winner];
-      update.dyn.seed_wrapped = 1'b0;
+      update.dyn.seed         = final_shift[winner];
       if (seed_apply) begin
         update.dyn.seed_wait  = 1'b1;
-        update.dyn.seed_chain = chain;
+        update.dyn.seed.chain = chain;
       end else if (inherit) begin
-        update.dyn.seed_wait  = 1'b1;
-        update.dyn.seed_chain = chain;
-        update.dyn.seed_tag   = row.dyn.seed_tag;
-        update.dyn.seed_delta   = inherited_delta[winner[0]];
-        update.dyn.seed_wrapped = inherited_wrap[winner[0]];
+        update.dyn.seed_wait    = 1'b1;
+        update.dyn.seed_tag     = row.dyn.seed_tag;
+        update.dyn.seed.chain   = chain;
+        update.dyn.seed.wrapped = inherited_wrap[winner[0]];
+        update.dyn.seed.delta   = inherited_delta[winner[0]];
       end
       if (ptype == TYPE_IR) begin
         update.valid = 1'b1;

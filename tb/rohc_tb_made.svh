@@ -2041,6 +2041,93 @@
   endtask
 
   // ==========================================================================
+  // Repair without TS bits after a new stride
+  // ==========================================================================
+
+  // A UOR-2 with unscaled TS bits brings a new stride in extension 3 and
+  // moves TS and the IP-ID off their lines. The UO-0 behind it returns to
+  // the IP-ID line, so only the previous reference decodes it, and its
+  // TS_SCALED counts on from that reference's in the old stride. The
+  // context keeps the TS_OFFSET of the new stride, so the UOR-2 with scaled
+  // bits that follows is rebuilt at its TS_SCALED times the new stride plus
+  // that TS_OFFSET. The offset shift of the repaired reference then needs
+  // more than 24 bits. With carried, the pipeline drains between the
+  // headers and a UO-0 on the repaired reference carries the shift on.
+  task automatic made_previous_stride(input int ctx, input bit ipv6, input bit carried);
+    flow_t       flow;
+    flow_t       moved_off;
+    flow_t       truth;
+    flow_t       first;
+    logic [31:0] stride;
+    logic [31:0] scaled;
+    logic [31:0] offset;
+    logic [31:0] shift;
+    logic [7:0]  ext [$];
+    logic [7:0]  none [$];
+    flow              = made_flow(ctx, ipv6, 1);
+    flow.random_ip_id = 1'b0;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+    end
+
+    // The repaired reference takes TS_SCALED in the old stride
+    stride = 0;
+    for (int attempt = 0; attempt < 40 && stride == 0; attempt++) begin
+      int d;
+      d                   = 5 + random_below(40);
+      moved_off           = stepped(flow);
+      moved_off.ts_stride = 32'(1 + random_below(65535));
+      moved_off.ts        = moved_off.ts + 32'(1 + random_below(1000));
+      moved_off.ip_id     = moved_off.ip_id + 16'(d);
+      truth               = moved(flow, 2, 0);
+      truth.ts_stride     = moved_off.ts_stride;
+      truth.ts            = flow.ts + 32'd2 * truth.ts_stride;
+      first               = stepped(moved_off);
+      offset              = moved_off.ts % moved_off.ts_stride;
+      scaled              = flow.ts / flow.ts_stride + 32'd2;
+      shift               = offset - (truth.ts - scaled * truth.ts_stride);
+      if (crc_differs(truth, first, 1'b0) && crc_differs(truth, moved(first, 16, 16), 1'b0) &&
+          shift + 32'h0080_0000 >= 32'h0100_0000) begin
+        stride = moved_off.ts_stride;
+      end
+    end
+    if (stride == 0) begin
+      fail($sformatf("bench: no new stride on ctx %0d keeps the candidates apart", ctx));
+      return;
+    end
+
+    made_ext3(ext, moved_off, 1'b0, 2, moved_off.ts, 1'b0, !ipv6, stride);
+    made_uor2_ts(moved_off, moved_off.ts >> 14, moved_off.sn[5:0], ext);
+    made_send(ctx, moved_off, TYPE_UOR2);
+    drain();
+    made_uo0(truth);
+    made_send(ctx, truth, TYPE_UO0, 2);
+    flow = truth;
+    if (carried) begin
+      drain();
+      flow   = stepped(flow);
+      scaled = scaled + 32'd1;
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+      drain();
+    end
+    flow    = stepped(flow);
+    scaled  = scaled + 32'd1;
+    flow.ts = scaled * stride + offset;
+    made_uor2_ts(flow, scaled, flow.sn[5:0], none);
+    made_send(ctx, flow, TYPE_UOR2);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    drain();
+    flows[ctx] = flow;
+  endtask
+
+  // ==========================================================================
   // Design cases at full rate
   // ==========================================================================
 

@@ -1158,6 +1158,10 @@
     end
     made_previous_wrap();
 
+    // A repair after a new stride needs the whole 32-bit offset shift
+    made_previous_stride(70, 1'b0, 1'b0);
+    made_previous_stride(71, 1'b1, 1'b1);
+
     report_traffic();
     check_counters();
     expect_register(REG_IRQ_STATUS, 32'h7, 32'h7, "IRQ_STATUS after CRC failures and drops");
