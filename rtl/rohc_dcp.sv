@@ -680,7 +680,7 @@ module rohc_dcp
       end
       s4_seed_request <= s3_valid && s3_seed.request && !grant3;
     end else begin
-      s4_row_dyn <= merge(s4_row_dyn, seed_merge, merge_tag, merge_value);
+      s4_row_dyn <= merge(s4_row_dyn, seed_merge, merge_tag, merge_value, merge_remainder);
       if (s4_same5 && nack_raise) begin
         s4_row_dyn.nack_sent <= nack_level;
       end
@@ -724,7 +724,7 @@ module rohc_dcp
     // Its NACK level, raised in D6, and seeds merged in this cycle are added
     // here for the row carried on.
     d4_row     = s4_row;
-    d4_row.dyn = merge(s4_row.dyn, seed_merge, merge_tag, merge_value);
+    d4_row.dyn = merge(s4_row.dyn, seed_merge, merge_tag, merge_value, merge_remainder);
     if (s4_same5 && nack_raise) begin
       d4_row.dyn.nack_sent = nack_level;
     end
@@ -937,6 +937,9 @@ module rohc_dcp
   // TS_STRIDE, and (TS_SCALED + 1) x TS_STRIDE then passes 2^32. Such a row
   // is not continued, so the chain takes its own quotient. While the row
   // waits for its seed, the wrap is known from the mark its headers set.
+  // A row with an offset shift, or with its TS_OFFSET still in the divider,
+  // has a TS_SCALED that a repair by the previous reference carried over
+  // from another TS_OFFSET or stride, so it is not continued either.
   function automatic logic continues(input fields_t f, input dyn_row_t d);
     logic [32:0] step;
     logic        same;
@@ -947,9 +950,10 @@ module rohc_dcp
     same      = f.sn_bits == d.current.sn && step == 33'd0;
     next      = f.sn_bits == d.current.sn + 16'd1 && step == {17'd0, d.stride};
     span      = ({17'd0, d.current.ts_scaled} + 49'd1) * {33'd0, d.stride};
-    quotient  = d.seed_wait ? !d.seed.wrapped : span <= 49'h1_0000_0000;
+    quotient  = d.seed_wait ? !d.seed_valid && !d.seed.wrapped :
+                              d.seed_valid && d.seed == '0 && span <= 49'h1_0000_0000;
     continues = d4_row.valid && f.chain && f.stride == d.stride && d.stride != 16'd0 &&
-                (d.seed_valid || d.seed_wait) && quotient && (same || next);
+                quotient && (same || next);
   endfunction
 
   // A header in D4 whose row will wait for its own division
@@ -1038,7 +1042,7 @@ module rohc_dcp
       s5_seed_pending <= d4_seed.pending;
       s5_seed_taken   <= 1'b0;
     end else begin
-      s5_row_dyn <= merge(s5_row_dyn, seed_merge, merge_tag, merge_value);
+      s5_row_dyn <= merge(s5_row_dyn, seed_merge, merge_tag, merge_value, merge_remainder);
       if (kill_of(s5_meta.ctx)) begin
         s5_killed    <= 1'b1;
         s5_row_valid <= 1'b0;
@@ -1232,7 +1236,7 @@ module rohc_dcp
 
   always_comb begin
     d5_row     = s5_row;
-    d5_row.dyn = merge(s5_row.dyn, seed_merge, merge_tag, merge_value);
+    d5_row.dyn = merge(s5_row.dyn, seed_merge, merge_tag, merge_value, merge_remainder);
   end
 
   logic        d5_rebuilt;
@@ -1333,31 +1337,40 @@ module rohc_dcp
   assign merge_tag   = seed_queue[0][34:32];
   assign merge_value = seed_queue[0][31:0];
 
-  // TS less TS_SCALED x TS_STRIDE of every row that takes the result
+  // TS less TS_SCALED x TS_STRIDE of the divided TS, the TS_OFFSET it sets
   assign merge_remainder = seed_remainder[0];
 
+  // A row that awaits TS_SCALED takes the quotient plus the SN distance that
+  // each waiting reference keeps, and a row that awaits only the context's
+  // TS_OFFSET adds the remainder to its offset shift
+
   function automatic dyn_row_t merge(input dyn_row_t d, input logic go, input logic [2:0] tag,
-                                     input logic [31:0] value);
+                                     input logic [31:0] value, input logic [15:0] remainder);
     dyn_row_t m;
     m = d;
     if (go && d.seed_wait && d.seed_tag == tag) begin
-      m.seed_wait         = 1'b0;
-      m.seed_valid        = 1'b1;
-      m.seed              = '0;
-      m.current.ts_scaled = value + {8'd0, d.seed.delta};
-      if (d.seed.chain) begin
-        m.prev.ts_scaled  = value + {8'd0, d.seed.delta};
-        m.prev_seed_valid = 1'b1;
+      m.seed_wait = 1'b0;
+      if (d.seed_valid) begin
+        m.seed = d.seed + {16'd0, remainder};
+      end else begin
+        m.seed              = '0;
+        m.seed_valid        = 1'b1;
+        m.current.ts_scaled = value + d.current.ts_scaled;
+        if (d.seed.previous) begin
+          m.prev.ts_scaled  = value + d.prev.ts_scaled;
+          m.prev_seed_valid = 1'b1;
+        end
       end
     end
     merge = m;
   endfunction
 
   function automatic late_t patch(input late_t stage, input logic take, input logic go,
-                                  input logic [2:0] tag, input logic [31:0] value);
+                                  input logic [2:0] tag, input logic [31:0] value,
+                                  input logic [15:0] remainder);
     late_t p;
     p     = stage;
-    p.dyn = merge(stage.dyn, go, tag, value);
+    p.dyn = merge(stage.dyn, go, tag, value, remainder);
     if (take) begin
       p.seed_pending = 1'b0;
     end
@@ -1390,10 +1403,10 @@ module rohc_dcp
     d6_next.seed_pending = s5_valid && s5_seed.pending && !take5 && !s5_seed_taken;
 
 
-    view9 = patch(s9, take9, seed_merge, merge_tag, merge_value);
-    view8 = patch(s8, take8, seed_merge, merge_tag, merge_value);
-    view7 = patch(s7, take7, seed_merge, merge_tag, merge_value);
-    view6 = patch(s6, take6, seed_merge, merge_tag, merge_value);
+    view9 = patch(s9, take9, seed_merge, merge_tag, merge_value, merge_remainder);
+    view8 = patch(s8, take8, seed_merge, merge_tag, merge_value, merge_remainder);
+    view7 = patch(s7, take7, seed_merge, merge_tag, merge_value, merge_remainder);
+    view6 = patch(s6, take6, seed_merge, merge_tag, merge_value, merge_remainder);
     if (nack_raise) begin
       view6.dyn.nack_sent = nack_level;
     end
@@ -1405,13 +1418,13 @@ module rohc_dcp
       d6_next.row_valid = 1'b0;
     end
     // The seed fields become the offset shift, zero. A header that divides
-    // carries no shift, so only the chain mark needs clearing.
+    // carries no shift, so only the previous mark needs clearing.
     if ((take5 || s5_seed_taken) && d5_seed_apply) begin
       d6_next.dyn.seed_wait         = 1'b0;
-      d6_next.dyn.seed.chain        = 1'b0;
+      d6_next.dyn.seed.previous     = 1'b0;
       d6_next.dyn.seed_valid        = 1'b1;
       d6_next.dyn.current.ts_scaled = s5_seed_taken ? s5_seed_value : merge_value;
-      if (d5_update.dyn.seed.chain) begin
+      if (d5_update.dyn.seed.previous) begin
         d6_next.dyn.prev.ts_scaled  = s5_seed_taken ? s5_seed_value : merge_value;
         d6_next.dyn.prev_seed_valid = 1'b1;
       end

@@ -35,22 +35,25 @@ package rohc_dcp_pkg;
   } reference_t;
 
   // Fields of an awaited seed, which share their bits with the offset
-  // shift. The result of the division becomes TS_SCALED plus delta, of the
-  // previous reference as well with chain, and wrapped marks a TS that
-  // passed 2^32 since the divided one.
+  // shift. While a seed is awaited, the TS_SCALED of each reference that
+  // waits holds its SN distance, to which the result of the division is
+  // added. previous marks that the previous reference waits as well, and
+  // wrapped a TS that passed 2^32 since the divided one.
   typedef struct packed {
-    logic        chain;
+    logic        previous;
     logic        wrapped;
-    logic [5:0]  spare;
-    logic [23:0] delta;
+    logic [29:0] spare;
   } seed_fields_t;
 
   // Dynamic row: u_dyn0 holds the two references, u_dyn1 the rest.
-  // seed_wait marks a TS_SCALED that is still in the divider, the result of
-  // division seed_tag. The wait never reaches the macro set, because a row
-  // is written only after its seed is in. Without an awaited seed, the 32
-  // bits of seed hold the offset shift: the context's TS_OFFSET less the
-  // one that the reference's TS and TS_SCALED imply.
+  // seed_wait with seed_valid clear marks a TS_SCALED that is still in the
+  // divider, the result of division seed_tag, and the offset shift is then
+  // zero. seed_wait with seed_valid set marks a context TS_OFFSET that is
+  // still in the divider: the remainder of division seed_tag is then added
+  // to the offset shift. Otherwise the 32 bits of seed hold the offset
+  // shift: the context's TS_OFFSET less the one that the reference's TS and
+  // TS_SCALED imply. The wait never reaches the macro set, because a row is
+  // written only after its seed is in.
   typedef struct packed {
     logic         seed_wait;
     logic [2:0]   seed_tag;

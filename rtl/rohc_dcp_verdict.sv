@@ -141,21 +141,22 @@ module rohc_dcp_verdict
   // Context update
   // ==========================================================================
 
-  // The new TS_SCALED and the SN distance passed on with an awaited seed are
-  // formed for every candidate before the winner is known, so that only a
-  // select follows the CRC compare.
+  // The new TS_SCALED, or the SN distance kept in its place while the
+  // reference's seed is awaited, is formed for every candidate before the
+  // winner is known, so that only a select follows the CRC compare.
   logic [2:0][31:0] final_scaled;
   logic [2:0]       final_known;
-  logic [1:0][23:0] inherited_delta;
-  logic [1:0]       inherited_wrap;
+  logic [2:0]       inherited_wrap;
+  logic             scaled_wait;
+  logic             registered_scaled_wait;
   logic [31:0]      kept_shift;
   logic [31:0]      current_offset;
   logic [31:0]      previous_part;
-  logic             repair_known;
   logic [31:0]      repair_shift;
+  logic [31:0]      repair_base;
+  logic             repair_known;
+  logic             repair_awaits;
   logic             merging;
-  logic             merged_known;
-  logic [31:0]      merged_shift;
   logic             carried;
   logic [2:0][31:0] final_shift;
 
@@ -185,50 +186,54 @@ module rohc_dcp_verdict
     // divided TS, so the quotient plus the SN distance may no longer be
     // TS div TS_STRIDE and the row is not continued until the seed is in
     for (int c = 0; c < 2; c++) begin
-      inherited_delta[c] = row.dyn.seed.delta + {8'd0, sn[c] - row.dyn.current.sn};
-      inherited_wrap[c]  = row.dyn.seed.wrapped || ts[c] < row.dyn.ts;
+      inherited_wrap[c] = row.dyn.seed.wrapped || ts[c] < row.dyn.ts;
     end
+    inherited_wrap[2] = row.dyn.seed.wrapped || ts[2] < row.dyn.prev_ts;
   end
 
   // Offset shift: the context's TS_OFFSET less the one that the current
-  // reference's TS and TS_SCALED imply. Only a header without TS bits that
-  // keeps TS_SCALED on its reference carries it on. A repair by the previous
-  // reference makes that reference's TS the current one, while the context's
-  // TS_OFFSET stays, so the shift becomes the context's TS_OFFSET (the
-  // current reference's implied one plus the shift) less the previous
-  // reference's implied one. Both come from the D5 row register, apart from
-  // the CRC, so only the winner select follows the CRC compare.
-  assign kept_shift     = row_registered.seed_wait ? 32'd0 : row_registered.seed;
-  assign current_offset = row_registered.ts -
-                          row_registered.current.ts_scaled * {16'd0, row_registered.stride} + kept_shift;
-  assign previous_part  = row_registered.prev.ts_scaled * {16'd0, row_registered.stride} -
-                          row_registered.prev_ts;
-  assign repair_known   = !row_registered.seed_wait && row_registered.seed_valid &&
-                          row_registered.prev_seed_valid;
-  assign repair_shift   = current_offset + previous_part;
+  // reference's TS and TS_SCALED imply. It is zero while a TS_SCALED is
+  // awaited, because the division gives TS_SCALED and TS_OFFSET of one TS.
+  // A header without TS bits that stays on its reference carries it on. A
+  // repair by the previous reference makes that reference's TS the current
+  // one, while the context's TS_OFFSET stays, so the shift becomes the
+  // context's TS_OFFSET (the current reference's implied one plus the
+  // shift) less the previous reference's implied one. Both come from the D5
+  // row register, apart from the CRC, so only the winner select follows the
+  // CRC compare.
+  assign scaled_wait            = row.dyn.seed_wait && !row.dyn.seed_valid;
+  assign registered_scaled_wait = row_registered.seed_wait && !row_registered.seed_valid;
+  assign kept_shift             = scaled_wait ? 32'd0 : row.dyn.seed;
+  assign current_offset         = row_registered.ts -
+                                  row_registered.current.ts_scaled * {16'd0, row_registered.stride} +
+                                  (registered_scaled_wait ? 32'd0 : row_registered.seed);
+  assign previous_part          = row_registered.prev.ts_scaled * {16'd0, row_registered.stride} -
+                                  row_registered.prev_ts;
+  assign repair_shift           = current_offset + previous_part;
 
-  // A seed merged in this cycle leaves the shift zero, and the current
-  // reference's implied TS_OFFSET is the division's remainder, because every
-  // row that waits for a tag keeps TS = dividend + SN distance x TS_STRIDE
-  // with the divisor as its stride. The remainder enters after the products
-  // so that the queue head stays off them. A chain seed sets both
-  // references, so their distance is zero. A reference whose seed is still
-  // in the divider leaves the shift unknown, and it is dropped.
-  assign merging      = row_registered.seed_wait && !row.dyn.seed_wait;
-  assign merged_known = row_registered.seed.chain || row_registered.prev_seed_valid;
-  assign merged_shift = row_registered.seed.chain ? row_registered.ts - row_registered.prev_ts :
-                                                    {16'd0, merge_remainder} + previous_part;
-  assign carried      = !chain && fields.ts_k == 6'd0 && !fields.stride_v && !divided && stride != 16'd0;
+  // While the current reference's TS_SCALED is awaited, the context's
+  // TS_OFFSET is the remainder of that division, because every row that
+  // waits for a tag keeps TS = dividend + SN distance x TS_STRIDE with the
+  // divisor as its stride. A repair then keeps the previous reference's
+  // part and awaits the remainder, or adds it when the seed merges in this
+  // cycle. The remainder enters after the products so that the queue head
+  // stays off them. A previous reference that waits for the same seed
+  // shares the current one's TS_OFFSET, so the shift stays zero and the
+  // repair inherits the wait instead.
+  assign merging       = row_registered.seed_wait && !row.dyn.seed_wait;
+  assign repair_base   = registered_scaled_wait ? previous_part : repair_shift;
+  assign repair_known  = row_registered.prev_seed_valid &&
+                         (row_registered.seed_wait || row_registered.seed_valid);
+  assign repair_awaits = repair_known && row_registered.seed_wait && !merging;
+  assign carried       = !chain && fields.ts_k == 6'd0 && !fields.stride_v && !divided && stride != 16'd0;
 
   always_comb begin
-    final_shift    = '0;
+    final_shift = '0;
     if (carried) begin
       final_shift[0] = kept_shift;
       final_shift[1] = kept_shift;
-      if (merging) begin
-        final_shift[2] = merged_known ? merged_shift : 32'd0;
-      end else if (repair_known) begin
-        final_shift[2] = repair_shift;
+      if (repair_known) begin
+        final_shift[2] = merging ? repair_base + {16'd0, merge_remainder} : repair_base;
       end
     end
   end
@@ -237,6 +242,7 @@ module rohc_dcp_verdict
     reference_t  decoded;
     logic        seed_known;
     logic        inherit;
+    logic        offset_wait;
 
     update = row;
     dirty  = !disabled && !fields.bad;
@@ -246,10 +252,24 @@ module rohc_dcp_verdict
     decoded.ts_scaled = final_scaled[winner];
     seed_known        = final_known[winner];
 
-    // A reference whose seed is still in the divider passes its wait on,
-    // with this header's SN distance added
+    // A reference whose TS_SCALED is still in the divider passes its wait
+    // on, with this header's SN distance added to the one it keeps. The
+    // reference that it replaces, or the previous reference that a repair
+    // keeps, waits for the same seed.
     inherit = ((!chain && fields.ts_k == 6'd0 && !divided) || consistent) && stride != 16'd0 &&
-              winner != 2'd2 && !row.dyn.seed_valid && row.dyn.seed_wait;
+              ((winner != 2'd2 && scaled_wait) ||
+               (winner == 2'd2 && scaled_wait && row.dyn.seed.previous));
+
+    // A context TS_OFFSET still in the divider stays awaited on the
+    // reference, or on the previous reference that a repair makes current
+    offset_wait = carried &&
+                  ((winner != 2'd2 && row.dyn.seed_wait && row.dyn.seed_valid) ||
+                   (winner == 2'd2 && repair_awaits && !(scaled_wait && row.dyn.seed.previous)));
+
+    // A header's own division adds to a distance of zero
+    if (seed_apply) begin
+      decoded.ts_scaled = 32'd0;
+    end
 
     if (passed) begin
       if (chain) begin
@@ -282,14 +302,18 @@ module rohc_dcp_verdict
       update.dyn.seed_tag     = seed_tag;
       update.dyn.seed         = final_shift[winner];
       if (seed_apply) begin
-        update.dyn.seed_wait  = 1'b1;
-        update.dyn.seed.chain = chain;
+        update.dyn.seed_wait     = 1'b1;
+        update.dyn.seed.previous = chain;
       end else if (inherit) begin
-        update.dyn.seed_wait    = 1'b1;
-        update.dyn.seed_tag     = row.dyn.seed_tag;
-        update.dyn.seed.chain   = chain;
-        update.dyn.seed.wrapped = inherited_wrap[winner[0]];
-        update.dyn.seed.delta   = inherited_delta[winner[0]];
+        update.dyn.seed_wait     = 1'b1;
+        update.dyn.seed_tag      = row.dyn.seed_tag;
+        update.dyn.seed          = '0;
+        update.dyn.seed.previous = 1'b1;
+        update.dyn.seed.wrapped  = inherited_wrap[winner];
+      end else if (offset_wait) begin
+        update.dyn.seed_wait  = 1'b1;
+        update.dyn.seed_tag   = row.dyn.seed_tag;
+        update.dyn.seed_valid = 1'b1;
       end
       if (ptype == TYPE_IR) begin
         update.valid = 1'b1;

@@ -314,15 +314,15 @@ module rohc_tb;
   // ==========================================================================
 
   // Repairs by the previous reference without TS bits whose reference awaited
-  // its seed as the verdict began. A seed still in the divider drops the
-  // offset shift, and a seed merged in the verdict cycle forms it from the
-  // division's remainder, which must equal TS less TS_SCALED x TS_STRIDE of
-  // the merged row.
-  int shift_drop_waiting;
+  // its TS_SCALED as the verdict began. A seed still in the divider leaves
+  // the repaired row awaiting the remainder, and a seed merged in the
+  // verdict cycle forms the shift from the division's remainder, which must
+  // equal TS less TS_SCALED x TS_STRIDE of the merged row.
+  int shift_awaiting;
   int shift_from_remainder;
 
   initial begin
-    shift_drop_waiting   = 0;
+    shift_awaiting   = 0;
     shift_from_remainder = 0;
   end
 
@@ -331,7 +331,7 @@ module rohc_tb;
     logic        merged;
     logic [31:0] implied;
     merged  = dut.u_dcp.seed_merge && dut.u_dcp.s5_valid && dut.u_dcp.s5_row_dyn.seed_wait &&
-              dut.u_dcp.s5_row_dyn.seed_tag == dut.u_dcp.merge_tag;
+              !dut.u_dcp.s5_row_dyn.seed_valid && dut.u_dcp.s5_row_dyn.seed_tag == dut.u_dcp.merge_tag;
     implied = dut.u_dcp.d5_row.dyn.ts -
               dut.u_dcp.d5_row.dyn.current.ts_scaled * {16'd0, dut.u_dcp.d5_row.dyn.stride};
     if (merged && implied != {16'd0, dut.u_dcp.merge_remainder}) begin
@@ -339,11 +339,11 @@ module rohc_tb;
                      dut.u_dcp.s5_meta.ctx, dut.u_dcp.merge_remainder, implied));
     end
     if (dut.u_dcp.advance && dut.u_dcp.s5_valid && dut.u_dcp.d5_passed && dut.u_dcp.d5_repair == 2'd2 &&
-        dut.u_dcp.u_verdict.carried && dut.u_dcp.s5_row_dyn.seed_wait) begin
+        dut.u_dcp.u_verdict.carried && dut.u_dcp.s5_row_dyn.seed_wait && !dut.u_dcp.s5_row_dyn.seed_valid) begin
       if (merged) begin
         shift_from_remainder++;
       end else begin
-        shift_drop_waiting++;
+        shift_awaiting++;
       end
     end
   end
@@ -446,8 +446,8 @@ module rohc_tb;
              cmp_latency_worst, cmp_latency_judged, dcp_latency_worst, dcp_latency_judged);
     $display("run %s ends after %0d cycles", test_name, cycle);
 `ifdef ROHC_TB_RTL
-    $display("repair offset shifts: %0d dropped with the seed in the divider, %0d formed from the remainder",
-             shift_drop_waiting, shift_from_remainder);
+    $display("repair offset shifts: %0d awaiting the remainder, %0d formed from the remainder",
+             shift_awaiting, shift_from_remainder);
 `endif
     if (dcp_latency_worst > LATENCY_LIMIT && !known_misses) begin
       note("decompressor latency over the limit, a known miss");

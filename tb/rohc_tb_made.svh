@@ -2128,6 +2128,240 @@
   endtask
 
   // ==========================================================================
+  // IR refresh after a repair across a stride change
+  // ==========================================================================
+
+  // The context runs at stride 160. A UOR-2-TS with unscaled bits brings a
+  // smaller stride, and a UO-0 with A's SN and the reference's TS plus one
+  // new stride fails against it, so the previous reference repairs it. Its
+  // TS_SCALED then counts on in units of 160. An IR or IR-DYN one SN and one
+  // stride on must take TS div TS_STRIDE of its own TS, which the UOR-2-TS
+  // with scaled bits behind it decodes against. A UO-0 and a second refresh
+  // follow, with scaled bits again.
+  task automatic made_stride_refresh(input int ctx, input bit dynamic_only);
+    flow_t       flow;
+    flow_t       changed;
+    flow_t       truth;
+    flow_t       first;
+    logic [31:0] stride;
+    logic [7:0]  ext [$];
+    logic [7:0]  none [$];
+    flow              = made_flow(ctx, 1'b0, ctx % 4);
+    flow.random_ip_id = 1'b0;
+    flow.ts_stride    = 32'd160;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+    end
+    drain();
+
+    stride = 0;
+    for (int attempt = 0; attempt < 40 && stride == 0; attempt++) begin
+      changed           = stepped(flow);
+      changed.ts_stride = 32'(20 + random_below(120));
+      changed.ts        = flow.ts + 32'(1 + random_below(2000));
+      truth             = stepped(flow);
+      truth.ts_stride   = changed.ts_stride;
+      truth.ts          = flow.ts + truth.ts_stride;
+      first             = truth;
+      first.ts          = changed.ts;
+      // The repaired TS_SCALED plus two and the quotient of the refresh
+      // must differ in their five low bits, or scaled bits would decode
+      // alike against both
+      if (crc_differs(truth, first, 1'b0) && crc_differs(truth, moved(first, 16, 16), 1'b0) &&
+          5'(flow.ts / 32'd160 + 32'd2) != 5'((flow.ts + 32'd2 * truth.ts_stride) / truth.ts_stride)) begin
+        stride = changed.ts_stride;
+      end
+    end
+    if (stride == 0) begin
+      fail($sformatf("bench: no new stride on ctx %0d keeps the candidates apart", ctx));
+      return;
+    end
+
+    made_ext3(ext, changed, 1'b0, 2, changed.ts, 1'b0, 1'b0, stride);
+    made_uor2_ts(changed, changed.ts >> 14, changed.sn[5:0], ext);
+    made_send(ctx, changed, TYPE_UOR2);
+    drain();
+    made_uo0(truth);
+    made_send(ctx, truth, TYPE_UO0, 2);
+    drain();
+    flow = truth;
+    for (int round = 0; round < 2; round++) begin
+      flow = stepped(flow);
+      made_ir(flow, dynamic_only);
+      made_send(ctx, flow, dynamic_only ? TYPE_IRDYN : TYPE_IR);
+      drain();
+      flow = stepped(flow);
+      made_uor2_ts(flow, scaled_of(flow), flow.sn[5:0], none);
+      made_send(ctx, flow, TYPE_UOR2);
+      drain();
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+      drain();
+    end
+    flows[ctx] = flow;
+  endtask
+
+  // ==========================================================================
+  // Repair while the reference awaits its seed
+  // ==========================================================================
+
+  // A UOR-2-TS with unscaled bits moves TS off the stride grid, which sets
+  // the context's TS_OFFSET. The UO-0 in the slot behind it, steps SN on
+  // from the reference before and on that reference's grid, fails against
+  // it, so the previous reference repairs it while A's seed is still in the
+  // divider. The context keeps A's TS_OFFSET, and the UOR-2-TS with scaled
+  // bits after one more UO-0 lies on A's grid.
+  task automatic made_awaited_repair(input int ctx, input int steps);
+    flow_t       flow;
+    flow_t       changed;
+    flow_t       truth;
+    flow_t       first;
+    flow_t       late;
+    flow_t       wrong;
+    logic [31:0] stride;
+    logic [31:0] scaled;
+    logic [31:0] off;
+    logic [7:0]  ext [$];
+    logic [7:0]  none [$];
+    flow              = made_flow(ctx, 1'b0, ctx % 4);
+    flow.random_ip_id = 1'b0;
+    flow.ts_stride    = 32'(2 + random_below(65534));
+    stride            = flow.ts_stride;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+    end
+    drain();
+
+    off = 0;
+    for (int attempt = 0; attempt < 40 && off == 0; attempt++) begin
+      logic [31:0] step;
+      step       = 32'(1 + random_below(int'(stride) - 1));
+      changed    = stepped(flow);
+      changed.ts = changed.ts + step;
+      truth      = moved(flow, steps, steps);
+      first      = truth;
+      first.ts   = changed.ts + 32'(steps - 1) * stride;
+      scaled     = flow.ts / stride + 32'(steps + 2);
+      late       = moved(truth, 2, 2);
+      late.ts    = scaled * stride + changed.ts % stride;
+      wrong      = late;
+      wrong.ts   = scaled * stride + flow.ts % stride;
+      if (crc_differs(truth, first, 1'b0) && crc_differs(truth, moved(first, 16, 16), 1'b0) &&
+          crc_differs(late, wrong, 1'b1)) begin
+        off = step;
+      end
+    end
+    if (off == 0) begin
+      fail($sformatf("bench: no TS off the grid on ctx %0d keeps the candidates apart", ctx));
+      return;
+    end
+
+    made_ext3(ext, changed, 1'b0, 2, changed.ts, 1'b0, 1'b0, 0);
+    made_uor2_ts(changed, changed.ts >> 14, changed.sn[5:0], ext);
+    made_send(ctx, changed, TYPE_UOR2);
+    made_uo0(truth);
+    made_send(ctx, truth, TYPE_UO0, 2);
+    drain();
+    scaled = flow.ts / stride + 32'(steps);
+    flow   = truth;
+    flow   = stepped(flow);
+    scaled = scaled + 32'd1;
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    drain();
+    flow    = stepped(flow);
+    scaled  = scaled + 32'd1;
+    flow.ts = scaled * stride + changed.ts % stride;
+    made_uor2_ts(flow, scaled, flow.sn[5:0], none);
+    made_send(ctx, flow, TYPE_UOR2);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    drain();
+    flows[ctx] = flow;
+  endtask
+
+  // ==========================================================================
+  // Previous reference that inherits an awaited seed
+  // ==========================================================================
+
+  // A header whose TS_SCALED comes from the divider (an IR or IR-DYN with a
+  // new stride, kind 0 or 1, or a UOR-2-TS with unscaled bits off the grid,
+  // kind 2) is followed in the next slot by a UO-0 three SN on, which
+  // inherits the wait and moves A to the previous reference. A UOR-2-TS
+  // with scaled bits for SN A + 1, coded against A, decodes only against
+  // that previous reference, so both references must take the seed.
+  task automatic made_inherited_previous(input int ctx, input int kind);
+    flow_t      flow;
+    flow_t      first;
+    flow_t      inheritor;
+    flow_t      late;
+    bit         found;
+    logic [7:0] ext [$];
+    logic [7:0] none [$];
+    flow              = made_flow(ctx, 1'b0, ctx % 4);
+    flow.random_ip_id = 1'b0;
+    flow.ts_stride    = 32'd160;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    for (int k = 0; k < 2; k++) begin
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+    end
+    drain();
+
+    found = 1'b0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      int jump;
+      jump  = 1 + random_below(8);
+      first = moved(flow, jump, jump);
+      if (kind == 2) begin
+        first.ts = first.ts + 32'(1 + random_below(159));
+      end else begin
+        first.ts_stride = 32'(161 + random_below(2000));
+        first.ts        = first.ts + 32'(random_below(100000));
+      end
+      late  = moved(first, 1, 1);
+      found = crc_differs(late, moved(late, 64, 0), 1'b1) && crc_differs(late, moved(late, 128, 0), 1'b1);
+    end
+    if (!found) begin
+      fail($sformatf("bench: no TS on ctx %0d keeps the candidates apart", ctx));
+      return;
+    end
+
+    if (kind == 2) begin
+      made_ext3(ext, first, 1'b0, 2, first.ts, 1'b0, 1'b0, 0);
+      made_uor2_ts(first, first.ts >> 14, first.sn[5:0], ext);
+      made_send(ctx, first, TYPE_UOR2);
+    end else begin
+      made_ir(first, kind == 1);
+      made_send(ctx, first, (kind == 1) ? TYPE_IRDYN : TYPE_IR);
+    end
+    inheritor = moved(first, 3, 3);
+    made_uo0(inheritor);
+    made_send(ctx, inheritor, TYPE_UO0);
+    made_idle(4);
+    made_uor2_ts(late, scaled_of(late), late.sn[5:0], none);
+    made_send(ctx, late, TYPE_UOR2, 2);
+    drain();
+    flow = moved(first, 4, 4);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    drain();
+    flows[ctx] = flow;
+  endtask
+
+  // ==========================================================================
   // Design cases at full rate
   // ==========================================================================
 

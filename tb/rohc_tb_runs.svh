@@ -1162,6 +1162,15 @@
     made_previous_stride(70, 1'b0, 1'b0);
     made_previous_stride(71, 1'b1, 1'b1);
 
+    // TS_SCALED and TS_OFFSET after repairs and inherited seeds
+    made_stride_refresh(72, 1'b0);
+    made_stride_refresh(73, 1'b1);
+    made_awaited_repair(74, 1);
+    made_awaited_repair(75, 2);
+    made_inherited_previous(76, 0);
+    made_inherited_previous(77, 1);
+    made_inherited_previous(78, 2);
+
     report_traffic();
     check_counters();
     expect_register(REG_IRQ_STATUS, 32'h7, 32'h7, "IRQ_STATUS after CRC failures and drops");
