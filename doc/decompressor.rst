@@ -157,9 +157,9 @@ Bits     Field
 63:48    IP-ID offset (IP-ID minus SN)
 =======  ======================================
 
-``u_dyn1`` holds the fields below. Bits 127:92 are used only while the row is
-in flight, except for the offset shift in bits 115:92 while no seed is
-awaited. They are written with the row, but a row is written only after
+``u_dyn1`` holds the fields below. Bits 127:124 are used only while the row
+is in flight, and bits 123:92 hold the offset shift except while a TS_SCALED
+is awaited. They are written with the row, but a row is written only after
 its seed is in, so a row that the engine wrote never has bit 127 set. A row
 never written holds whatever the macro powered up with, so bit 127 read from
 the macros counts only while the context's valid bit is set (section 9).
@@ -179,35 +179,63 @@ Bits     Field
 88:87    consecutive failures
 89       O-mode
 91:90    feedback already in the FIFO: 0 none, 1 NACK, 2 STATIC-NACK
-115:92   in flight: SN distance added to the awaited seed; otherwise the
-         offset shift (signed)
-121:116  0
-122      in flight: a TS of the row has passed 2^32 since the divided TS
-125:123  in flight: tag of the awaited division
-126      in flight: the seed sets the previous reference as well
-127      in flight: TS_SCALED awaits a division
+121:92   offset shift bits 29:0; 0 while a TS_SCALED is awaited
+122      offset shift bit 30; while a TS_SCALED is awaited, a TS of the
+         row has passed 2^32 since the divided TS
+123      offset shift bit 31 (sign); while a TS_SCALED is awaited, the
+         previous reference awaits it as well
+126:124  in flight: tag of the awaited division
+127      in flight: a division is awaited, for the reference's TS_SCALED
+         while bit 80 is clear, for the context's TS_OFFSET while it is set
 =======  ================================================================
 
-No TS_OFFSET is kept. A header with scaled bits computes
-``TS = TS_REF + (TS_SCALED - TS_SCALED_REF) x TS_STRIDE``, which equals
-``TS_SCALED x TS_STRIDE + TS_OFFSET`` modulo 2^32 because every update keeps
-``TS_REF = TS_SCALED_REF x TS_STRIDE + TS_OFFSET``. The previous reference
-keeps its own TS, which no longer gives the context's TS_OFFSET once a header
-with unscaled TS bits has moved it. Scaled bits decoded against the previous
-reference therefore add to
-``TS_REF - (TS_SCALED_REF - TS_SCALED_PREV) x TS_STRIDE``.
-A header without TS bits that the previous reference repairs makes that
+No TS_OFFSET is kept. The row keeps the offset shift instead, the context's
+TS_OFFSET less the one that the reference's TS and TS_SCALED imply
+(``TS_REF - TS_SCALED_REF x TS_STRIDE``). A header with scaled bits computes
+``TS = TS_REF + (TS_SCALED - TS_SCALED_REF) x TS_STRIDE + shift``, which
+equals ``TS_SCALED x TS_STRIDE + TS_OFFSET`` modulo 2^32. The previous
+reference keeps its own TS, which no longer gives the context's TS_OFFSET
+once a header with unscaled TS bits has moved it, so scaled bits decoded
+against it add to
+``TS_REF - (TS_SCALED_REF - TS_SCALED_PREV) x TS_STRIDE + shift``. D4 adds
+the shift to the correction rows of scaled bits for both references, so the
+product trees keep their inputs.
+
+A header whose TS_SCALED comes from the divider takes TS_SCALED and TS_OFFSET
+from one TS, so its shift is zero, as is the shift after scaled bits. A
+header without TS bits that stays on its reference carries the shift on. A
+header without TS bits that the previous reference repairs makes that
 reference's TS the new reference, while the context's TS_OFFSET stays
-(protocol specification, section 9.3). The row then keeps the offset shift,
-the context's TS_OFFSET less the one that the reference's TS and TS_SCALED
-imply, in bits 115:92 while no seed is awaited. D5 forms it for the repair
-from the row, as the previous reference's scaled base plus the old shift
-less that reference's TS, and a header without TS bits that stays on its
-reference carries it on. Every other update clears it, as does a merged
-seed. D4 adds it to the correction rows of scaled bits for both references,
-so the product trees keep their inputs. A shift is dropped when the
-reference still awaits its seed at the repair's verdict, and one that needs
-more than 24 bits is cut (ROHC engine: verification plan, section 6).
+(protocol specification, section 9.3). D5 forms its shift in 32 bits from
+the registered row, as the current reference's implied TS_OFFSET plus the
+old shift, less the previous reference's implied TS_OFFSET.
+
+While a reference's TS_SCALED is awaited, its TS_SCALED field holds the SN
+distance that the quotient is to be added to. A header without TS bits that
+inherits the wait adds its own SN distance, and the reference that it
+replaces keeps its distance as the previous reference, which then awaits the
+same seed (bit 123). A repair by a previous reference that waits inherits
+the wait from it, and an IR or IR-DYN that continues a waiting reference
+sets both references to wait. The merge writes the quotient plus the
+distance into each waiting reference and clears the shift.
+
+A repair by a previous reference that does not wait, while the reference's
+TS_SCALED is awaited, needs the context's TS_OFFSET, which is then the
+remainder of that division, because a row that waits keeps
+``TS_REF = dividend + SN distance x TS_STRIDE``. The divider returns its
+remainder, and the result queue carries it beside each quotient. The
+repaired row keeps the previous reference's part of the shift and awaits the
+remainder with bits 127 and 80 set, and the merge adds the remainder to the
+shift. A repair whose verdict falls in the cycle of the merge adds it in D5.
+Headers without TS bits carry such a wait on, and a header with scaled bits
+is held for it as for any seed (section 7).
+
+A row awaits one division at a time. A header that owned a division while
+the reference's TS_SCALED was still awaited would leave its previous
+reference without a valid TS_SCALED. The holds of section 7 keep every
+header of the UO-1 and UOR-2 family out of D4 while a seed of its context is
+awaited, a UO-0 then inherits the wait, and an IR or IR-DYN sets both
+references, so no header reaches that order.
 
 5 Macro slots and forwarding
 ============================
@@ -309,8 +337,10 @@ Grants go to the oldest request, one a cycle. Each division has a 3-bit tag.
 Its result enters a queue of four entries six cycles after its grant and can
 be taken from the queue head in that cycle by its owner, the oldest header
 waiting, in D5 to D9. In that cycle the result is merged into every row in
-flight that waits for that tag, with the row's own SN distance added. A
-header that takes its own result while held in D5 keeps it until it leaves.
+flight that waits for that tag, with the SN distance that each waiting
+reference keeps added, and a row that awaits only the context's TS_OFFSET
+adds the remainder to its offset shift (section 4.2). A header that takes
+its own result while held in D5 keeps it until it leaves.
 
 A header without TS bits whose reference awaits a seed does not divide: it
 inherits the wait, adding its own SN distance (design case 4). An IR or IR-DYN
@@ -322,7 +352,10 @@ own division is dropped. This holds only on a valid context whose row has not
 crossed the TS wrap, so the row must be valid and
 ``(TS_SCALED_REF + 1) x TS_STRIDE`` must not pass 2^32. A row that UO-0
 carried across the wrap keeps a TS_SCALED above TS div TS_STRIDE, and a row
-left by INVALIDATE or never written holds arbitrary bits. While the row's
+left by INVALIDATE or never written holds arbitrary bits. A row with an
+offset shift, or one that awaits only TS_OFFSET, is not continued either,
+because a repair by the previous reference left its TS_SCALED counting from
+another TS_OFFSET or in an earlier stride. While the row's
 seed is awaited its TS_SCALED is not known in D4, so a header that inherits
 the wait with a TS below the reference's (past the wrap, or a step back)
 marks the row, and a marked row is not continued. Three holds keep the results exact:

@@ -256,11 +256,12 @@ Layout figures are from run 2 unless another run is named.
        reference still awaits a seed drops the offset shift, so the result
        depends on the spacing of the input.
      - minor
-     - Suggested: return the divider's remainder with each quotient and form
-       the shift when the seed is merged.
-     - open; listed in the verification plan, section 6, and not reached by
-       any run
-     - --
+     - The divider returns its remainder with each quotient. The repaired
+       row awaits it and the merge adds it to the shift, or D5 adds it when
+       the merge falls in the verdict's cycle (section 4.2).
+     - fixed
+     - errors (contexts 74 and 75, which fail on the RTL before the fix);
+       the bench's remainder check
    * - 9
      - The cycle of the redo for a header held in D5 after its grant was not
        defined, so a late or repeated redo would take the first division's
@@ -286,10 +287,8 @@ Layout figures are from run 2 unless another run is named.
      - The offset shift is cut to the 24 bits of the SN-distance field, so
        after a new stride a repaired reference can need more.
      - remark
-     - Suggested: while no seed is awaited, bits 123 to 92 of the row can hold
-       a 32-bit shift. Built as a study, it passes every bench run but its
-       layout (run 20) misses the clock by 18.4 ps; with the divider's
-       remainder in place of the queue head's product (run 21) it meets the
-       clock with +34.4 ps, and it waits for a full sign-off run.
-     - open; the stress stream previous_stride is a listed miss
-     - stress (previous_stride, with +known_misses)
+     - Bits 123 to 92 of the row hold a 32-bit shift while no TS_SCALED is
+       awaited (section 4.2). The shift with the divider's remainder alone
+       met the clock in its trial layout (run 21, +34.4 ps).
+     - fixed; the RTL with it is not yet laid out
+     - errors (contexts 70 and 71); stress (previous_stride)

@@ -155,9 +155,9 @@ stress         Random streams of ``tests/cases/stress/`` on the decompressor,   
                each on a fresh engine, with ``dcp_out`` and ``fb_out``
                against the reference model's decompressor and INVALIDATE
                written between headers where the stream asks for it. The
-               streams and the known-miss marks come from
-               ``model/gen_stress.py``. Streams marked as known misses run
-               only with ``+known_misses`` (section 6).
+               streams come from ``model/gen_stress.py``, which can mark a
+               stream as a known miss that runs only with
+               ``+known_misses``. No stream is marked.
 =============  ================================================================  ========
 
 Cycles per header are counted between headers taken while the source offered
@@ -217,8 +217,8 @@ ORs a write into the old row. The kit's model also returns unknown data in
 every cycle without a read, which the bench keeps, so that data used later than
 the cycle after its read shows up.
 
-Two checks fail on the RTL and stand as known misses. They run only with
-``+known_misses``, so that the sign-off runs stay clean, and are listed below.
+One check fails on the RTL and stands as a known miss. It runs only with
+``+known_misses``, so that the sign-off runs stay clean, and is listed below.
 
 ==============  ===================================================  ===========================
 Run             Check                                                Specification
@@ -230,14 +230,11 @@ run             for the seed of an older header of its context, so   section 6.6
                 2.267, seed stream 4.387) and the held headers
                 leave up to 21 cycles after their acceptance (13 in
                 P15, 17 in P16, 19 in the seed stream, 20 in the
-                errors run), and the workload with seed 8
-                measures 2.003. ``make known-misses`` repeats the
-                figures. ROHC engine: decompressor, section 7.1
-                gives the three redesigns built as studies and
-                their figures.
-stress          One short sequence cut from a random stream          protocol specification,
-                (``previous_stride``) differs from the reference     sections 7.2 and 9.3
-                model (section 6.1).
+                errors run, 13 in the stress run), and the workload
+                with seed 8 measures 2.003. ``make known-misses``
+                repeats the figures. ROHC engine: decompressor,
+                section 7.1 gives the three redesigns built as
+                studies and their figures.
 ==============  ===================================================  ===========================
 
 In the project's four-state simulator (``make four-state-misses``) the rate
@@ -565,19 +562,73 @@ of both cases as the bench expects. Both are fixed.
   SN-distance field and added it as an 18th row of both candidates' product
   trees, with a 32 x 16 product in D5. It passed every bench run with seeds
   1 to 3, but its trial layout on the scripts of run 16 ended at -48.4 ps at
-  SS (run 16: +31.8 ps). The RTL now keeps the same offset shift in that
-  field but adds it to the correction rows of scaled bits in D4, gated by a
-  flag from the registered fields of both layouts, and forms the shift of a
-  repair in D5 apart from the CRC (ROHC engine: decompressor, section 4.2).
-  The case passes with seeds 1 to 3 and now runs without ``+known_misses``,
-  and the layout of this RTL (run 19) meets the clock with +21.6 ps at SS.
-  A shift is lost when the repair takes its verdict while its reference
-  still awaits a seed, within about six cycles of the unscaled header, and
-  no run reaches that order.
+  SS (run 16: +31.8 ps). The RTL now keeps the offset shift in the row, adds
+  it to the correction rows of scaled bits in D4, gated by a flag from the
+  registered fields of both layouts, and forms the shift of a repair in D5
+  apart from the CRC (ROHC engine: decompressor, section 4.2). The case
+  passes with seeds 1 to 3 and runs without ``+known_misses``, and the
+  layout of that RTL, which kept a 24-bit shift, met the clock with
+  +21.6 ps at SS (run 19).
 - The decompressor's pipeline model never reaches a header without TS bits
   whose reference has lost its seed, so that seed request (ROHC engine:
   decompressor, section 7) is not checked by the model, and the model has no
   kind of header that brings a new stride in extension 3.
+
+Four faults in the bookkeeping of TS_SCALED and TS_OFFSET after repairs and
+awaited seeds were found by reading the RTL against the protocol
+specification, sections 7.2 and 9.3. Each is reached by a directed case at
+the end of the errors run, which fails on the RTL of commit ``bb2676a`` with
+seeds 1 to 5 (a header with scaled bits is dropped with status 1) and passes
+with the fix. The cases on contexts 72 to 78 also fail on the RTL with the
+32-bit shift alone (commit ``a5bd90e``). The reference model, given the
+packets of contexts 72 to 78 as the bench sent them with seeds 1 to 3,
+returns the status, repair and header that the bench expects for each of
+them.
+
+- After a header that brought a new stride with unscaled TS bits, a repair
+  by the previous reference without TS bits needed an offset shift wider
+  than the 24 bits that the row held (contexts 70 and 71, and the stress
+  stream ``previous_stride`` of section 6.1). The row now keeps a 32-bit
+  shift. A repair whose verdict falls in the cycle of the reference's seed
+  merge forms it from the division's remainder, which the result queue
+  carries beside each quotient, so the queue head stays off the repair's
+  product.
+- An IR or IR-DYN after a repair across a stride change continued the
+  repaired reference (contexts 72 and 73). On a context at stride 160, a
+  UOR-2-TS with unscaled bits brings a stride of 20 to 139, and a UO-0 with
+  its SN and the reference's TS plus one new stride is repaired by the
+  previous reference, so its TS_SCALED counts in units of 160. An IR or
+  IR-DYN one SN and one stride on took that TS_SCALED plus one instead of TS
+  div TS_STRIDE, and the UOR-2-TS with scaled bits behind it was dropped,
+  after a second refresh as well. A row with an offset shift is no longer
+  continued.
+- A repair by the previous reference in the slot behind a UOR-2-TS with
+  unscaled bits off the stride grid took its verdict while that header's
+  seed was in the divider, and the offset shift was dropped (contexts 74 and
+  75). The UOR-2-TS with scaled bits two headers later, on the grid of the
+  new TS_OFFSET, was dropped. The repaired row now awaits the division's
+  remainder, and the merge adds it to the shift.
+- A UO-0 in the slot behind an IR with a new stride, an IR-DYN with a new
+  stride or a UOR-2-TS with unscaled bits inherited its awaited seed and made
+  that header the previous reference with its TS_SCALED marked invalid,
+  because the merge filled only the reference (contexts 76 to 78). A
+  UOR-2-TS with scaled bits coded against the first header, which only the
+  previous reference decodes, was dropped. Each waiting reference now keeps
+  its own SN distance and takes the seed.
+
+A bench check compiled into the RTL runs compares the remainder merged into
+D5 with TS less TS_SCALED x TS_STRIDE of a row that awaited its TS_SCALED,
+and counts the repairs without TS bits whose reference awaited its TS_SCALED
+at the verdict: in each errors run 2 then await the remainder and 2 form the
+shift from it, and in each stress run 3 form it. The check fails on a copy
+of the RTL that merges the remainder plus one.
+
+A row awaits one division at a time (ROHC engine: decompressor, section
+4.2). A header that owned a division while its reference's TS_SCALED was
+still awaited would leave the previous reference without a valid TS_SCALED.
+The hold of every header of the UO-1 and UOR-2 family behind an awaited
+seed keeps that order from occurring, so a change of that hold must keep
+it so.
 
 Two faults in the seed of a repair that divides were reached through the
 ports by random decompressor streams built from the reference model. A
@@ -719,16 +770,15 @@ and nine short sequences. Of the headers, 11.8% are IR, 14.5% IR-DYN, 49.0%
 of the UOR-2 family, 17.9% of the UO-1 family and 6.8% UO-0. 356 fail their
 CRC, 549 are not rebuilt in all, 77 pass by the wraparound candidate (1 to
 10 per stream) and 17 by the previous reference (0 to 3 per stream). Seeds 17 to 128 were run once outside
-the repository and gave no fault beyond those below. Every stream that is not
-a known miss passes on the RTL, with bench seeds 1 to 3, and every stream
-marked as one fails with ``+known_misses``. Changing one octet
+the repository and gave no fault beyond those below. Every stream passes on
+the RTL with bench seeds 1 to 3. Changing one octet
 of an expected header in a copy of the streams makes the run fail at that
 header.
 
 The faults below were found, each reduced to the shortest sequence that
 still fails by removing headers. In each case the reference model follows
-the protocol specification and the RTL did not. All but one sequence of the
-fourth are fixed, as is the stop from an arbitrary start state.
+the protocol specification and the RTL did not. All are fixed, as is the
+stop from an arbitrary start state.
 
 - Reserved mode values were accepted (``reserved_mode``, ``reserved_mode_b``).
   An IR or IR-DYN whose RX octet carries Mode 0 or 3, or an extension 3 whose
@@ -772,16 +822,11 @@ fourth are fixed, as is the stop from an arbitrary start state.
   IPv6 header) or the two disagreed on its CRC. Both pass with the fix of
   section 6. ``previous_stride`` is the same after a header that also
   brought a new stride, where the previous reference's TS_SCALED still
-  counts in the old stride, and it stays a known miss. The model's
-  reference then holds a TS_SCALED and TS_OFFSET that do not give its TS,
-  and the shift between them (here about 1.28 x 10^9) needs more than the
-  24 bits that the row holds for it. A 32-bit shift in the row, built as a
-  study (``studies/offset/shift32.rst``), makes the stream and a directed
-  case pass, and its layout (run 20) misses the clock by 18.4 ps. A variant
-  that takes the divider's remainder from the result queue meets the clock
-  in its layout (run 21, +34.4 ps) and is not yet in the RTL. RFC 3095, section 4.5.3 would support
-  the RTL here, and the protocol specification should settle which
-  TS_OFFSET a repair by the previous reference uses.
+  counts in the old stride. The model's reference then holds a TS_SCALED
+  and TS_OFFSET that do not give its TS, and the shift between them (here
+  about 1.28 x 10^9) needed more than the 24 bits that the row held for it.
+  It passes with the 32-bit shift of section 6, which the offset study
+  (``studies/offset/shift32.rst``) built first.
 
 Whether a reserved Mode is present depends on the context, because only a
 class-B UO-1 can carry an extension and the RX octet of an IR-DYN is chain
