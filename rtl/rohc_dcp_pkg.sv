@@ -34,34 +34,44 @@ package rohc_dcp_pkg;
     logic [15:0] sn;
   } reference_t;
 
-  // Dynamic row: u_dyn0 holds the two references, u_dyn1 the rest.
-  // seed_wait marks a TS_SCALED that is still in the divider: it becomes the
-  // result of division seed_tag plus seed_delta. seed_wrapped marks a TS
-  // that passed 2^32 since the divided one. These fields never reach the
-  // macro set, because a row is written only after its seed is in. Without
-  // an awaited seed, seed_delta holds the offset shift: the context's
-  // TS_OFFSET less the one that the reference's TS and TS_SCALED imply.
+  // Fields of an awaited seed, which share their bits with the offset
+  // shift. While a seed is awaited, the TS_SCALED of each reference that
+  // waits holds its SN distance, to which the result of the division is
+  // added. previous marks that the previous reference waits as well, and
+  // wrapped a TS that passed 2^32 since the divided one.
   typedef struct packed {
-    logic        seed_wait;
-    logic        seed_chain;
-    logic [2:0]  seed_tag;
-    logic        seed_wrapped;
-    logic [5:0]  spare;
-    logic [23:0] seed_delta;
-    logic [1:0]  nack_sent;
-    logic        o_mode;
-    logic [1:0]  failures;
-    logic [1:0]  state;
-    logic        udp_checksum;
-    logic        nbo;
-    logic        rnd;
-    logic        prev_seed_valid;
-    logic        seed_valid;
-    logic [15:0] stride;
-    logic [31:0] prev_ts;
-    logic [31:0] ts;
-    reference_t  prev;
-    reference_t  current;
+    logic        previous;
+    logic        wrapped;
+    logic [29:0] spare;
+  } seed_fields_t;
+
+  // Dynamic row: u_dyn0 holds the two references, u_dyn1 the rest.
+  // seed_wait with seed_valid clear marks a TS_SCALED that is still in the
+  // divider, the result of division seed_tag, and the offset shift is then
+  // zero. seed_wait with seed_valid set marks a context TS_OFFSET that is
+  // still in the divider: the remainder of division seed_tag is then added
+  // to the offset shift. Otherwise the 32 bits of seed hold the offset
+  // shift: the context's TS_OFFSET less the one that the reference's TS and
+  // TS_SCALED imply. The wait never reaches the macro set, because a row is
+  // written only after its seed is in.
+  typedef struct packed {
+    logic         seed_wait;
+    logic [2:0]   seed_tag;
+    seed_fields_t seed;
+    logic [1:0]   nack_sent;
+    logic         o_mode;
+    logic [1:0]   failures;
+    logic [1:0]   state;
+    logic         udp_checksum;
+    logic         nbo;
+    logic         rnd;
+    logic         prev_seed_valid;
+    logic         seed_valid;
+    logic [15:0]  stride;
+    logic [31:0]  prev_ts;
+    logic [31:0]  ts;
+    reference_t   prev;
+    reference_t   current;
   } dyn_row_t;
 
   // Whole context as it travels with a header
