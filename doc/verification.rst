@@ -190,6 +190,20 @@ output beat, in each direction. A header accepted within 16 cycles after its
 sink was not ready may have waited behind the sink, and its latency is not
 judged.
 
+A decompressor header may leave later only behind a seed wait that the bench
+has seen at ``dcp_in``. That is a header of the UO-1 or UOR-2 family
+accepted while an older header of its context whose TS_SCALED may come from
+the divider (IR, IR-DYN or a header with extension 3) was in flight, or had
+left at most 6 cycles before. The wait holds the whole pipeline, so every
+header accepted up to 12 cycles after such a header, or before it and still
+in flight, may pass the limit. Such a header counts as the known miss of
+section 2 and fails only with ``+known_misses``. The RTL runs also count the
+cycles in which the decompressor held for a seed, and fail a header whose
+latency less those cycles passes 12. Six extra hold cycles planted after the
+300th header make the loopback and vectors runs fail with 13 cycles, and
+three extra hold cycles planted after every seed hold make the RTL runs of
+rate and errors fail on that count.
+
 Assertions in the bench count each violation, print an ``ERROR`` line and
 fail the run at its end. Every port has its valid/ready rules checked
 (``rohc_tb_handshake``). The project's own RTL runs (``make bench-seeds``,

@@ -449,8 +449,9 @@ module rohc_tb;
     $display("repair offset shifts: %0d awaiting the remainder, %0d formed from the remainder",
              shift_awaiting, shift_from_remainder);
 `endif
-    if (dcp_latency_worst > LATENCY_LIMIT && !known_misses) begin
-      note("decompressor latency over the limit, a known miss");
+    if (dcp_latency_seed_waits > 0) begin
+      note($sformatf("%0d decompressor headers over the latency limit behind a seed wait, a known miss",
+                     dcp_latency_seed_waits));
     end
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -608,6 +609,7 @@ module rohc_tb;
     cmp_flight.delete();
     cmp_accept_stamps.delete();
     dcp_accept_stamps.delete();
+    seed_clear();
     dcp_expect.delete();
     stash_beats.delete();
     stash_expect.delete();
@@ -1269,11 +1271,117 @@ module rohc_tb;
   // ready may have waited behind it, so its latency is not judged
   localparam int LATENCY_CALM = 16;
 
-  // A decompressor header held for the TS seed of an older header of its
-  // context can leave later than the limit, a known miss
+  // ==========================================================================
+  // Seed waits seen at dcp_in
+  // ==========================================================================
 
+  // A decompressor header of the UO-1 or UOR-2 family is held for the TS
+  // seed of an older header of its context whose TS_SCALED may come from the
+  // divider (IR, IR-DYN or extension 3), while that header is in flight or
+  // left dcp_out at most SEED_GRACE cycles before. The hold stops the whole
+  // pipeline, so a header may be late only when such a header was accepted
+  // from LATENCY_LIMIT cycles before it up to its own output. Those headers
+  // alone may pass the limit, a known miss, except under +known_misses.
+  localparam int SEED_GRACE = 6;
+
+  typedef struct {
+    int     context_id;
+    bit     divides;
+    longint seed_holds;
+  } dcp_flight_t;
+
+  dcp_flight_t dcp_flight       [$];
+  int          seed_dividers    [0:255];
+  longint      seed_last_output [0:255];
+  longint      seed_wait_accepts [$];
+  int          dcp_latency_seed_waits;
+
+  // Cycles in which the decompressor held for a seed, from the RTL
+  longint      seed_hold_cycles;
+  bit          seed_block_before;
+
+  // Roles of a header at dcp_in, read from its first octets
+  function automatic void seed_roles(logic [511:0] data, logic [31:0] side, output bit divides, output bit waits);
+    int         at;
+    logic [7:0] first;
+    logic [7:0] second;
+    logic [7:0] third;
+    logic [7:0] fourth;
+    at    = (!side[8] && data[7:4] == 4'hE) ? 1 : 0;
+    first = codec::get_byte(data, at);
+    at++;
+    if (side[8]) begin
+      second = codec::get_byte(data, at);
+      at += second[7] ? 2 : 1;
+    end
+    second  = codec::get_byte(data, at);
+    third   = codec::get_byte(data, at + 1);
+    fourth  = codec::get_byte(data, at + 2);
+    divides = 1'b0;
+    waits   = 1'b0;
+    if (first == 8'hFD || first == 8'hF8) begin
+      divides = 1'b1;
+    end else if (first[7:5] == 3'b110) begin
+      divides = third[7] && fourth[7:6] == 2'b11;
+      waits   = 1'b1;
+    end else if (first[7:6] == 2'b10) begin
+      // Only a UO-1-ID of class B has an extension, which the octets alone
+      // do not tell
+      divides = !first[5] && second[7] && third[7:6] == 2'b11;
+      waits   = 1'b1;
+    end
+  endfunction
+
+  function automatic void seed_accept(logic [511:0] data, logic [31:0] side);
+    dcp_flight_t entry;
+    bit          waits;
+    int          ctx;
+    ctx = int'(side[7:0]);
+    seed_roles(data, side, entry.divides, waits);
+    if (waits && (seed_dividers[ctx] > 0 || cycle - seed_last_output[ctx] <= SEED_GRACE)) begin
+      seed_wait_accepts.push_back(cycle);
+    end
+    if (entry.divides) begin
+      seed_dividers[ctx]++;
+    end
+    entry.context_id = ctx;
+    entry.seed_holds = seed_hold_cycles;
+    dcp_flight.push_back(entry);
+  endfunction
+
+  // Seed-wait mark of the header leaving now, and the RTL's seed-hold
+  // cycles since its acceptance
+  function automatic bit seed_output(longint accepted, output longint holds);
+    dcp_flight_t entry;
+    bit          waited;
+    holds = 0;
+    if (dcp_flight.size() > 0) begin
+      entry = dcp_flight.pop_front();
+      holds = seed_hold_cycles - entry.seed_holds;
+      if (entry.divides) begin
+        seed_dividers[entry.context_id]--;
+        seed_last_output[entry.context_id] = cycle;
+      end
+    end
+    while (seed_wait_accepts.size() > 0 && seed_wait_accepts[0] < accepted - LATENCY_LIMIT) begin
+      void'(seed_wait_accepts.pop_front());
+    end
+    waited = seed_wait_accepts.size() > 0 && seed_wait_accepts[0] <= cycle;
+    return waited;
+  endfunction
+
+  function automatic void seed_clear();
+    dcp_flight.delete();
+    seed_wait_accepts.delete();
+    for (int i = 0; i < 256; i++) begin
+      seed_dividers[i]    = 0;
+      seed_last_output[i] = -100;
+    end
+  endfunction
+
+  // Latency of one header against the limit
   function automatic void judge_latency(string direction, int latency, ref int window_max, ref int worst,
-                                        ref int judged);
+                                        ref int judged, input bit seed_wait = 1'b0);
     judged++;
     if (latency > window_max) begin
       window_max = latency;
@@ -1281,8 +1389,13 @@ module rohc_tb;
     if (latency > worst) begin
       worst = latency;
     end
-    if (latency > LATENCY_LIMIT && (known_misses || direction != "decompressor")) begin
-      fail($sformatf("%s latency %0d cycles, header accepted in cycle %0d", direction, latency, cycle - latency));
+    if (latency > LATENCY_LIMIT) begin
+      if (seed_wait && !known_misses) begin
+        dcp_latency_seed_waits++;
+      end else begin
+        fail($sformatf("%s latency %0d cycles, header accepted in cycle %0d", direction, latency,
+                       cycle - latency));
+      end
     end
   endfunction
 
@@ -1298,6 +1411,13 @@ module rohc_tb;
       fail($sformatf("watchdog: run still busy after %0d cycles", cycle_limit));
       finish_run();
     end
+
+`ifdef ROHC_TB_RTL
+    if (seed_block_before && !dut.u_dcp.advance) begin
+      seed_hold_cycles++;
+    end
+    seed_block_before = dut.u_dcp.seed_block;
+`endif
 
     // Core reset empties every pipeline
     if (judge && core_in_reset) begin
@@ -1392,6 +1512,7 @@ module rohc_tb;
             dcp_expect[dcp_expect.size() - dcp_queued_packets - 1].accept_cycle = cycle;
           end
           dcp_accept_stamps.push_back(cycle);
+          seed_accept(beat[511:0], beat[543:512]);
           if (dcp_first_accept < 0) begin
             dcp_first_accept = cycle;
           end
@@ -1518,10 +1639,20 @@ module rohc_tb;
     if (judge && !core_in_reset) begin
       if (dcp_out_valid && !dcp_out_waiting) begin
         if (dcp_accept_stamps.size() > 0) begin
-          int latency;
+          int     latency;
+          bit     waited;
+          longint holds;
           latency = int'(cycle - dcp_accept_stamps[0]);
+          waited  = seed_output(dcp_accept_stamps[0], holds);
           if (dcp_accept_stamps.pop_front() > dcp_out_stalled + LATENCY_CALM) begin
-            judge_latency("decompressor", latency, dcp_latency_max, dcp_latency_worst, dcp_latency_judged);
+`ifdef ROHC_TB_RTL
+            // In the RTL the hold is seen, and only its cycles may add
+            if (waited && latency - holds > LATENCY_LIMIT) begin
+              fail($sformatf("decompressor latency %0d cycles with %0d of seed hold, header accepted in cycle %0d",
+                             latency, holds, cycle - latency));
+            end
+`endif
+            judge_latency("decompressor", latency, dcp_latency_max, dcp_latency_worst, dcp_latency_judged, waited);
           end
         end
       end
@@ -1569,6 +1700,7 @@ module rohc_tb;
     cmp_flight.delete();
     cmp_accept_stamps.delete();
     dcp_accept_stamps.delete();
+    seed_clear();
     cmp_partial = 1'b0;
     in_flight = dcp_expect.size() - dcp_queued_packets;
     for (int i = 0; i < in_flight; i++) begin
@@ -2036,6 +2168,9 @@ module rohc_tb;
     dcp_latency_worst  = 0;
     cmp_latency_judged = 0;
     dcp_latency_judged = 0;
+    dcp_latency_seed_waits = 0;
+    seed_hold_cycles   = 0;
+    seed_block_before  = 1'b0;
     error_print_limit = verbose ? 1000 : 30;
     seed          = 32'h1D2C_3B4A;
     void'($value$plusargs("seed=%d", seed));
