@@ -43,7 +43,7 @@ export DESIGN_TOP PLATFORM_DIR VT_FLAVOURS SDC_FUNC SDC_SHIFT THREADS RTL_FILES 
 export BUILD_DIR := $(B)
 export SYNTH_DIR := $(B)/synth
 
-.PHONY: signoff-base signoff-eco base-checks macro-hold eco eco-checks eco-scan-shift eco-xcheck-netlist eco-clock-report eco-vt-share eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share random-start all synth floorplan place cts route finish views ci-flow signoff-early \
+.PHONY: macro-edge-drc macro-edge-drc-bad eco-macro-edge-drc signoff-base signoff-eco base-checks macro-hold eco eco-checks eco-scan-shift eco-xcheck-netlist eco-clock-report eco-vt-share eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share random-start all synth floorplan place cts route finish views ci-flow signoff-early \
         check-floorplan check-floorplan-bad check-constraints clock-report \
         equiv-synth equiv-placed scan-shift scan-shift-final scan-shift-bad model vectors stress-vectors clean FORCE
 
@@ -246,6 +246,22 @@ scan-shift-bad: $(B)/3_1_global.v
 	@echo "the flush failed on the broken chain, as it must"
 
 # ----------------------------------------------------------------------------
+# M4 spacing at the SRAM macros' pin edges
+# ----------------------------------------------------------------------------
+
+# The sign-off deck counts the macros' pins as metal and fires inside the
+# macro abstract itself, so this check judges the design's metal against it.
+macro-edge-drc: $(B)/6_final.gds
+	python3 scripts/macro_edge_drc.py $<
+
+# The check must fail on a wire planted 30 nm from a macro pin.
+macro-edge-drc-bad: $(B)/6_final.gds
+	@if python3 scripts/macro_edge_drc.py $< --plant > $(B)/logs/macro_edge_drc_bad.log 2>&1; then \
+	  echo "the check passed a planted wire"; exit 1; fi
+	@tail -n 4 $(B)/logs/macro_edge_drc_bad.log
+	@echo "the check failed on the planted wire, as it must"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -384,7 +400,10 @@ eco-scan-shift: $(E)/6_final.odb
 eco-xcheck-netlist: $(E)/6_final.odb
 	scripts/reset_xcheck.sh --netlist $(E)/6_final.v --build $(E)/xcheck_netlist
 
-eco-checks: eco-scan-shift eco-xcheck-netlist eco-vt-share eco-clock-report
+eco-macro-edge-drc: $(E)/6_final.gds
+	python3 scripts/macro_edge_drc.py $<
+
+eco-checks: eco-scan-shift eco-xcheck-netlist eco-vt-share eco-clock-report eco-macro-edge-drc
 
 signoff-eco: eco eco-views eco-touch eco-equiv
 	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)_eco
@@ -414,7 +433,7 @@ SIGNOFF_JOBS  ?= 4
 signoff-base: finish views clock-report macro-hold picture congestion-picture
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
 
-base-checks: scan-shift scan-shift-final xcheck xcheck-netlist vt-share
+base-checks: scan-shift scan-shift-final xcheck xcheck-netlist vt-share macro-edge-drc macro-edge-drc-bad
 
 signoff:
 	@failed=""; \
