@@ -19,7 +19,7 @@ proc scan_flop {iterm} {
 }
 
 proc scan_buffer {iterm} {
-  expr {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]}
+  expr {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]}
 }
 
 # The first SI pin that a net reaches through buffers and inverters.
@@ -147,7 +147,7 @@ while {[llength $loose]} {
   }
   if {$sinks} continue
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
     set inst [$driver getInst]
     set input [[$inst getFirstInput] getNet]
     odb::dbInst_destroy $inst
