@@ -776,7 +776,6 @@ module rohc_dcp
   logic [1:0][3:0][31:0] cand_rows;
   logic [2:0][31:0]      cand_correction;
   logic [31:0]           cand_direct;
-  logic [15:0]           cand_sn_delta;
   logic [1:0][15:0]      previous_sn;
   logic [1:0][15:0]      previous_offset;
   logic [1:0][15:0]      previous_ipid;
@@ -818,7 +817,6 @@ module rohc_dcp
     .ts_scaled       (cand_scaled[0]),
     .ts_scaled_valid (cand_scaled_valid[0]),
     .usable          (cand_usable[0]),
-    .sn_delta        (cand_sn_delta),
     .ts_direct       (cand_direct),
     .ts_rows         (cand_rows[0]),
     .ts_correction   (cand_correction[1:0])
@@ -842,7 +840,6 @@ module rohc_dcp
     .ts_scaled       (cand_scaled[1]),
     .ts_scaled_valid (cand_scaled_valid[1]),
     .usable          (cand_usable[1]),
-    .sn_delta        (),
     .ts_direct       (),
     .ts_rows         (cand_rows[1]),
     .ts_correction   (previous_correction)
@@ -892,12 +889,17 @@ module rohc_dcp
   // case 4) or that comes with a new stride in extension 3. It is asked for
   // in D5. An inferred TS is divided whole, because the quotient of the
   // reference TS plus the SN distance is wrong where the step passes 2^32.
+  // That TS is the first candidate's, which D5 adds up from its product
+  // rows for the check, so the divider takes it there (d4_inferred) and D4
+  // forms no product of its own.
   seed_t d4_seed;
+  logic  d4_inferred;
 
   always_comb begin
     d4_seed          = s4_seed;
     d4_seed.request  = s4_valid && s4_seed.request;
     d4_seed.pending  = s4_valid && s4_seed.pending;
+    d4_inferred      = 1'b0;
     if (s4_valid && !s4_seed.pending && !d4_fields.chain && d4_stride != 16'd0 &&
         !d4_fields.bad && !s4_meta.disabled) begin
       if (d4_fields.ts_k != 6'd0 && d4_fields.ts_unscaled) begin
@@ -912,9 +914,10 @@ module rohc_dcp
         d4_seed.request  = 1'b1;
         d4_seed.pending  = 1'b1;
         d4_seed.chain    = 1'b0;
-        d4_seed.dividend = d4_dyn.ts + {16'd0, cand_sn_delta} * {16'd0, d4_stride};
+        d4_seed.dividend = 32'd0;
         d4_seed.divisor  = d4_stride;
         d4_seed.addend   = 16'd0;
+        d4_inferred      = 1'b1;
       end
     end
     if (d4_seed.pending && !s4_seed.pending) begin
@@ -984,6 +987,7 @@ module rohc_dcp
   logic                  s5_crc8_ok;
   seed_t                 s5_seed;
   seed_t                 s5_seed_held;
+  logic                  s5_seed_inferred;
   logic                  s5_seed_request;
   logic                  s5_seed_pending;
   logic                  s5_seed_taken;
@@ -1067,7 +1071,8 @@ module rohc_dcp
   // The seed stays when D5 empties, so that a redo in the cycle after the
   // verdict finds its divisor and tag
   always_ff @(posedge clock_seed5) begin
-    s5_seed_held <= d4_seed;
+    s5_seed_held     <= d4_seed;
+    s5_seed_inferred <= d4_inferred;
   end
 
   always_comb begin
@@ -1082,6 +1087,9 @@ module rohc_dcp
   // ==========================================================================
   // Divider and its results
   // ==========================================================================
+
+  // TS of each candidate, formed in D5
+  logic [2:0][31:0] check_ts;
 
   // Requests are granted oldest first, one a cycle, so the results come back
   // in the order of the headers and queue until their owner takes them.
@@ -1114,7 +1122,7 @@ module rohc_dcp
     grant3 = !seed_redo && !grant5 && !grant4 && s3_valid && s3_seed.request;
     divider_start = seed_redo || grant5 || grant4 || grant3;
     if (grant5 || seed_redo) begin
-      divider_dividend = seed_redo ? s6_result.ts : s5_seed.dividend;
+      divider_dividend = seed_redo ? s6_result.ts : (s5_seed_inferred ? check_ts[0] : s5_seed.dividend);
       divider_divisor  = s5_seed.divisor;
       divider_addend   = s5_seed.addend;
     end else if (grant4) begin
@@ -1209,7 +1217,6 @@ module rohc_dcp
   // D5: TS, checksum and CRC of each candidate, verdict, update
   // ==========================================================================
 
-  logic [2:0][31:0] check_ts;
   logic [2:0][15:0] check_checksum;
   logic [2:0]       check_pass;
 

@@ -21,7 +21,6 @@ module rohc_dcp_candidate
   output logic [31:0]      ts_scaled,
   output logic             ts_scaled_valid,
   output logic             usable,
-  output logic [15:0]      sn_delta,
   output logic [31:0]      ts_direct,
   output logic [3:0][31:0] ts_rows,
   output logic [1:0][31:0] ts_correction
@@ -87,11 +86,6 @@ module rohc_dcp_candidate
     step        = mask + 16'd1;
     sn_distance = (fields.sn_bits - reference.sn) & mask;
     sn_negative = fields.sn_k < 5'd16 && sn_distance > sn_limit(fields.sn_k);
-    if (sn_negative) begin
-      sn_delta = sn_distance | ~mask;
-    end else begin
-      sn_delta = sn_distance;
-    end
 
     base  = reference.sn;
     if (fields.sn_k != 5'd0) begin
