@@ -156,10 +156,10 @@ module rohc_dcp_verdict
   logic             scaled_wait;
   logic             registered_scaled_wait;
   logic [31:0]      kept_shift;
-  logic [31:0]      current_offset;
-  logic [31:0]      previous_part;
+  logic [31:0]      current_scaled;
+  logic [31:0]      current_part;
+  logic [31:0]      repair_terms;
   logic [31:0]      repair_shift;
-  logic [31:0]      repair_base;
   logic             repair_known;
   logic             repair_awaits;
   logic             merging;
@@ -207,31 +207,34 @@ module rohc_dcp_verdict
   // shift) less the previous reference's implied one. Both come from the D5
   // row register, apart from the CRC, so only the winner select follows the
   // CRC compare.
-  assign scaled_wait            = row.dyn.seed_wait && !row.dyn.seed_valid;
-  assign registered_scaled_wait = row_registered.seed_wait && !row_registered.seed_valid;
-  assign kept_shift             = scaled_wait ? 32'd0 : row.dyn.seed;
-  assign current_offset         = row_registered.ts -
-                                  row_registered.current.ts_scaled * {16'd0, row_registered.stride} +
-                                  (registered_scaled_wait ? 32'd0 : row_registered.seed);
-  assign previous_part          = row_registered.prev.ts_scaled * {16'd0, row_registered.stride} -
-                                  row_registered.prev_ts;
-  assign repair_shift           = current_offset + previous_part;
-
+  //
   // While the current reference's TS_SCALED is awaited, the context's
   // TS_OFFSET is the remainder of that division, because every row that
   // waits for a tag keeps TS = dividend + SN distance x TS_STRIDE with the
   // divisor as its stride. A repair then keeps the previous reference's
   // part and awaits the remainder, or adds it when the seed merges in this
-  // cycle. The remainder enters after the products so that the queue head
-  // stays off them. A previous reference that waits for the same seed
-  // shares the current one's TS_OFFSET, so the shift stays zero and the
-  // repair inherits the wait instead.
-  assign merging       = row_registered.seed_wait && !row.dyn.seed_wait;
-  assign repair_base   = registered_scaled_wait ? previous_part : repair_shift;
-  assign repair_known  = row_registered.prev_seed_valid &&
-                         (row_registered.seed_wait || row_registered.seed_valid);
-  assign repair_awaits = repair_known && row_registered.seed_wait && !merging;
-  assign carried       = !chain && fields.ts_k == 6'd0 && !fields.stride_v && !divided && stride != 16'd0;
+  // cycle. A previous reference that waits for the same seed shares the
+  // current one's TS_OFFSET, so the shift stays zero and the repair
+  // inherits the wait instead.
+  //
+  // The two implied TS_OFFSETs share one product of the TS_SCALED
+  // difference, and every other term, the remainder included, is summed
+  // beside it from registers, so one adder follows the product.
+  assign scaled_wait            = row.dyn.seed_wait && !row.dyn.seed_valid;
+  assign registered_scaled_wait = row_registered.seed_wait && !row_registered.seed_valid;
+  assign kept_shift             = scaled_wait ? 32'd0 : row.dyn.seed;
+  assign merging                = row_registered.seed_wait && !row.dyn.seed_wait;
+  assign current_scaled         = registered_scaled_wait ? 32'd0 : row_registered.current.ts_scaled;
+  assign current_part           = registered_scaled_wait ? 32'd0 : row_registered.ts + row_registered.seed;
+  assign repair_terms           = current_part - row_registered.prev_ts +
+                                  (merging ? {16'd0, merge_remainder} : 32'd0);
+  assign repair_shift           = (row_registered.prev.ts_scaled - current_scaled) *
+                                  {16'd0, row_registered.stride} + repair_terms;
+  assign repair_known           = row_registered.prev_seed_valid &&
+                                  (row_registered.seed_wait || row_registered.seed_valid);
+  assign repair_awaits          = repair_known && row_registered.seed_wait && !merging;
+  assign carried                = !chain && fields.ts_k == 6'd0 && !fields.stride_v && !divided &&
+                                  stride != 16'd0;
 
   always_comb begin
     final_shift = '0;
@@ -239,7 +242,7 @@ module rohc_dcp_verdict
       final_shift[0] = kept_shift;
       final_shift[1] = kept_shift;
       if (repair_known) begin
-        final_shift[2] = merging ? repair_base + {16'd0, merge_remainder} : repair_base;
+        final_shift[2] = repair_shift;
       end
     end
   end
