@@ -33,6 +33,37 @@ clock_tree_synthesis \
   -max_skew [expr {$::clock_skew_cap / 2}] \
   -apply_ndr none
 
+# ----------------------------------------------------------------------------
+# Root buffer between the first supply straps
+# ----------------------------------------------------------------------------
+
+# The root buffer draws the most current of any cell, and the tree leaves it
+# at the clk pin on the core's west edge, 5.3 um along the M1 rail from the
+# first VDD strap, where it had the block's largest drop. It moves east to
+# the midpoint of the first VSS and VDD straps; the detailed placement below
+# makes room for it.
+proc first_strap_x {net_name} {
+  set first ""
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if {$first eq "" || $x < $first} { set first $x }
+    }
+  }
+  return $first
+}
+
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set root [$iterm getInst]
+  if {[[$root getMaster] getName] ne $::clock_root_buffer} continue
+  set target [expr {([first_strap_x VDD] + [first_strap_x VSS]) / 2}]
+  lassign [$root getLocation] x y
+  $root setPlacementStatus PLACED
+  $root setLocation [expr {$target - [[$root getMaster] getWidth] / 2}] $y
+  puts "cts: [$root getName] moved from x [expr {$x / double([$block getDbUnitsPerMicron])}] to [expr {[lindex [$root getLocation] 0] / double([$block getDbUnitsPerMicron])}] um"
+}
+
 # Root and trunk nets, which feed no sink, get double width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunks 0
