@@ -437,6 +437,7 @@ module rohc_dcp
   seed_t       s3_seed;
   seed_t       s3_seed_held;
   logic        s3_seed_request;
+  logic        s3_unscaled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -466,6 +467,7 @@ module rohc_dcp
     s3_parse              <= parse_d2;
     s3_total              <= total_d2;
     s3_seed_held          <= seed_d2;
+    s3_unscaled           <= ing_scan.unscaled;
 
     // Context matches with the stages as they are after this advance
     s3_same5              <= s4_valid && (s4_meta.ctx == ing_side[7:0]);
@@ -1342,13 +1344,18 @@ module rohc_dcp
 
   // A row that awaits TS_SCALED takes the quotient plus the SN distance that
   // each waiting reference keeps, and a row that awaits only the context's
-  // TS_OFFSET adds the remainder to its offset shift
+  // TS_OFFSET adds the remainder to its offset shift. A previous reference
+  // that waits for an older division takes that one's quotient.
 
   function automatic dyn_row_t merge(input dyn_row_t d, input logic go, input logic [2:0] tag,
                                      input logic [31:0] value, input logic [15:0] remainder);
     dyn_row_t m;
-    m = d;
-    if (go && d.seed_wait && d.seed_tag == tag) begin
+    logic     own;
+    logic     older;
+    m     = d;
+    own   = go && d.seed_wait && d.seed_tag == tag;
+    older = go && d.seed_wait && !d.seed_valid && d.seed.previous_wait && d.seed.previous_tag == tag;
+    if (own) begin
       m.seed_wait = 1'b0;
       if (d.seed_valid) begin
         m.seed = d.seed + {16'd0, remainder};
@@ -1356,11 +1363,15 @@ module rohc_dcp
         m.seed              = '0;
         m.seed_valid        = 1'b1;
         m.current.ts_scaled = value + d.current.ts_scaled;
-        if (d.seed.previous) begin
-          m.prev.ts_scaled  = value + d.prev.ts_scaled;
-          m.prev_seed_valid = 1'b1;
-        end
       end
+    end
+    if (older) begin
+      m.seed.previous_wait = 1'b0;
+      m.seed.previous_tag  = 3'd0;
+    end
+    if ((own && !d.seed_valid && d.seed.previous) || older) begin
+      m.prev.ts_scaled  = value + d.prev.ts_scaled;
+      m.prev_seed_valid = 1'b1;
     end
     merge = m;
   endfunction
@@ -1659,12 +1670,29 @@ module rohc_dcp
   logic        waiting_valid;
   logic [7:0]  waiting_ctx;
   logic        waiting_scaled;
+  logic        waiting_uo0;
+  logic        scaled_block;
+  logic        repair_block;
   logic        seed_block;
   logic        owner_block;
   logic        egress_block;
 
-  function automatic logic scaled_type(input logic [2:0] ptype);
-    scaled_type = (ptype == TYPE_UO1) || (ptype == TYPE_UOR2);
+  // A UOR-2 whose TS bits are all unscaled decodes against TS_REF
+  function automatic logic scaled_type(input logic [2:0] ptype, input logic unscaled);
+    scaled_type = ((ptype == TYPE_UO1) || (ptype == TYPE_UOR2)) && !unscaled;
+  endfunction
+
+  // A UO-0 that the previous reference repairs needs that reference's
+  // TS_SCALED and the context's TS_OFFSET, which two divisions give when
+  // the previous reference waits for an older one. Such a UO-0 is held
+  // until the older quotient is in, so a row never awaits two values.
+  function automatic logic older_wait(input dyn_row_t d);
+    older_wait = d.seed_wait && !d.seed_valid && d.seed.previous_wait;
+  endfunction
+
+  // A header in D4 with unscaled TS bits or a new stride alone divides
+  function automatic logic divides_alone(input fields_t f);
+    divides_alone = !f.chain && !f.bad && ((f.ts_k != 6'd0 && f.ts_unscaled) || (f.ts_k == 6'd0 && f.stride_v));
   endfunction
 
   // The result at the head of the queue next cycle is merged in that cycle,
@@ -1693,13 +1721,31 @@ module rohc_dcp
 
   assign own_d5 = s5_seed.pending && !take5 && !s5_seed_taken && !s5_consistent;
 
+  // An older header that divides while its reference awaits a TS_SCALED
+  // leaves a previous reference that waits for that division
+  logic d4_divides;
+  logic d4_behind;
+  logic d5_behind;
+
+  assign d4_divides = s4_use_b ? divides_alone(s4_fields_b) : divides_alone(s4_fields_a);
+  assign d4_behind  = d4_divides && d4_row.dyn.seed_wait && !d4_row.dyn.seed_valid;
+  assign d5_behind  = own_d5 && s5_row.dyn.seed_wait && !s5_row.dyn.seed_valid;
+
   always_comb begin
     late_t owner;
     if (advance) begin
       waiting_valid  = ing_valid && ing_scanned && !phase;
       waiting_ctx    = ing_side[7:0];
-      waiting_scaled = scaled_type(ing_scan.ptype);
-      seed_block     = waits_on(s4_valid, s4_meta.ctx, waiting_ctx,
+      waiting_scaled = scaled_type(ing_scan.ptype, ing_scan.unscaled);
+      waiting_uo0    = ing_scan.ptype == TYPE_UO0;
+      repair_block   = waits_on(s4_valid, s4_meta.ctx, waiting_ctx,
+                                d4_behind || older_wait(d4_row.dyn),
+                                d4_behind ? d4_row.dyn.seed_tag : d4_row.dyn.seed.previous_tag) ||
+                       waits_on(view6.valid, view6.ctx, waiting_ctx,
+                                older_wait(view6.dyn), view6.dyn.seed.previous_tag) ||
+                       waits_on(view8.valid, view8.ctx, waiting_ctx,
+                                older_wait(view8.dyn), view8.dyn.seed.previous_tag);
+      scaled_block   = waits_on(s4_valid, s4_meta.ctx, waiting_ctx,
                                 own_d4 || d4_row.dyn.seed_wait,
                                 own_d4 ? (s4_seed.pending ? s4_seed.tag : seed_tag_next) :
                                          d4_row.dyn.seed_tag) ||
@@ -1711,8 +1757,16 @@ module rohc_dcp
     end else begin
       waiting_valid  = s3_valid;
       waiting_ctx    = s3_meta.ctx;
-      waiting_scaled = scaled_type(s3_parse.ptype);
-      seed_block     = waits_on(s5_valid, s5_meta.ctx, waiting_ctx,
+      waiting_scaled = scaled_type(s3_parse.ptype, s3_unscaled);
+      waiting_uo0    = s3_parse.ptype == TYPE_UO0;
+      repair_block   = waits_on(s5_valid, s5_meta.ctx, waiting_ctx,
+                                d5_behind || older_wait(s5_row.dyn),
+                                d5_behind ? s5_row.dyn.seed_tag : s5_row.dyn.seed.previous_tag) ||
+                       waits_on(view7.valid, view7.ctx, waiting_ctx,
+                                older_wait(view7.dyn), view7.dyn.seed.previous_tag) ||
+                       waits_on(view9.valid, view9.ctx, waiting_ctx,
+                                older_wait(view9.dyn), view9.dyn.seed.previous_tag);
+      scaled_block   = waits_on(s5_valid, s5_meta.ctx, waiting_ctx,
                                 own_d5 || s5_row.dyn.seed_wait,
                                 own_d5 ? s5_seed.tag : s5_row.dyn.seed_tag) ||
                        waits_on(view7.valid, view7.ctx, waiting_ctx,
@@ -1721,7 +1775,7 @@ module rohc_dcp
                                 view9.dyn.seed_wait, view9.dyn.seed_tag);
       owner          = view9;
     end
-    seed_block   = seed_block && waiting_valid && waiting_scaled;
+    seed_block   = waiting_valid && ((scaled_block && waiting_scaled) || (repair_block && waiting_uo0));
     owner_block  = owner.valid && owner.seed_pending && !head_next_valid;
     egress_block = (egress_valid[1] || (egress_valid[0] && egress_push));
     advance_next = !seed_block && !owner_block && !egress_block;

@@ -38,11 +38,15 @@ package rohc_dcp_pkg;
   // shift. While a seed is awaited, the TS_SCALED of each reference that
   // waits holds its SN distance, to which the result of the division is
   // added. previous marks that the previous reference waits as well, and
-  // wrapped a TS that passed 2^32 since the divided one.
+  // wrapped a TS that passed 2^32 since the divided one. previous_wait
+  // marks a previous reference that waits for an older division,
+  // previous_tag.
   typedef struct packed {
     logic        previous;
     logic        wrapped;
-    logic [29:0] spare;
+    logic        previous_wait;
+    logic [2:0]  previous_tag;
+    logic [25:0] spare;
   } seed_fields_t;
 
   // Dynamic row: u_dyn0 holds the two references, u_dyn1 the rest.
@@ -140,6 +144,7 @@ package rohc_dcp_pkg;
   typedef struct packed {
     logic [2:0]  ptype;
     logic        bad;
+    logic        unscaled;
     logic [1:0]  rest_start;
     logic [4:0]  ext_start;
     logic [4:0]  at_ts;

@@ -181,10 +181,18 @@ module rohc_dcp_scan
   assign end4 = 7'(rest_start) + chain_length(rest, ir ? 20 : 2, 1'b0);
   assign end6 = 7'(rest_start) + chain_length(rest, ir ? 46 : 2, 1'b1);
 
+  // A UOR-2 with extension 3 and Tsc = 0 carries unscaled TS bits only, in
+  // every layout. The extension of a UO-1 exists only in class B, so the
+  // packet alone never tells.
+  logic unscaled;
+
+  assign unscaled = (ptype == TYPE_UOR2) && rest[1][7] && octet(rest, 2)[7:6] == 2'b11 && !octet(rest, 2)[3];
+
   always_comb begin
     scan             = '0;
     scan.ptype       = ptype;
     scan.bad         = type_bad || cid_bad;
+    scan.unscaled    = unscaled;
     scan.rest_start  = rest_start;
     scan.ext_start   = ext_start;
     scan.at_ts       = at_ts;

@@ -274,6 +274,11 @@ module rohc_dcp_verdict
                   ((winner != 2'd2 && row.dyn.seed_wait && row.dyn.seed_valid) ||
                    (winner == 2'd2 && repair_awaits && !(scaled_wait && row.dyn.seed.previous)));
 
+    // A header that divides while its reference's TS_SCALED is awaited
+    // leaves a previous reference that waits for the older division: the
+    // reference that it replaces, or the previous reference that a repair
+    // keeps. The previous reference's TS_SCALED field keeps its distance.
+
     // A header's own division adds to a distance of zero
     if (seed_apply) begin
       decoded.ts_scaled = 32'd0;
@@ -312,6 +317,13 @@ module rohc_dcp_verdict
       if (seed_apply) begin
         update.dyn.seed_wait     = 1'b1;
         update.dyn.seed.previous = chain;
+        if (!chain && scaled_wait && (winner != 2'd2 || row.dyn.seed.previous)) begin
+          update.dyn.seed.previous_wait = 1'b1;
+          update.dyn.seed.previous_tag  = row.dyn.seed_tag;
+        end else if (!chain && winner == 2'd2 && scaled_wait && row.dyn.seed.previous_wait) begin
+          update.dyn.seed.previous_wait = 1'b1;
+          update.dyn.seed.previous_tag  = row.dyn.seed.previous_tag;
+        end
       end else if (inherit) begin
         update.dyn.seed_wait     = 1'b1;
         update.dyn.seed_tag      = row.dyn.seed_tag;

@@ -2949,3 +2949,35 @@
     drain();
     flows[ctx] = flow;
   endtask
+
+  // A reseeding IR-DYN, then UOR-2-TS at full rate whose TS bits are all
+  // unscaled (extension 3 with Tsc = 0 and four TS octets), each 1 to 50 on
+  // from the one before. Each header owns a division, and none needs the
+  // seed of the one before it.
+  task automatic made_unscaled_stream(int ctx);
+    flow_t       flow;
+    logic [31:0] ts;
+    logic [7:0]  ext [$];
+    flow              = made_flow(ctx, 1'b0, 0);
+    flow.random_ip_id = 1'b0;
+    flow.ts_stride    = 32'd160;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    made_idle(40);
+    ts      = flow.ts;
+    flow    = stepped(flow);
+    flow.ts = ts + 32'd12345;
+    made_ir(flow, 1'b1);
+    made_send(ctx, flow, TYPE_IRDYN);
+    for (int k = 0; k < 12; k++) begin
+      ts      = flow.ts;
+      flow    = stepped(flow);
+      flow.ts = ts + 32'(1 + random_below(50));
+      ext.delete();
+      made_ext3(ext, flow, 1'b0, 4, flow.ts, 1'b0, 1'b0, 0);
+      made_uor2_ts(flow, flow.ts >> 29, flow.sn[5:0], ext);
+      made_send(ctx, flow, TYPE_UOR2);
+    end
+    drain();
+    flows[ctx] = flow;
+  endtask

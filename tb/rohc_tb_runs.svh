@@ -2195,6 +2195,24 @@
     end
   endfunction
 
+  // The seed holds are a known miss, but no stream may pass the figures
+  // that the design specification, section 6.6, gives for it
+  localparam real SEED_MISS_RATE    = 3.806;
+  localparam int  SEED_MISS_LATENCY = 18;
+
+  function automatic void judge_seed_miss(string stream);
+    real dcp_rate;
+    dcp_rate = spacing(dcp_gap_cycles, dcp_gaps);
+    if (dcp_rate > SEED_MISS_RATE) begin
+      fail($sformatf("%s: decompressor takes %0.3f cycles per header, over the %0.3f of the seed-hold miss",
+                     stream, dcp_rate, SEED_MISS_RATE));
+    end
+    if (dcp_latency_max > SEED_MISS_LATENCY) begin
+      fail($sformatf("%s: decompressor latency %0d cycles, over the %0d of the seed-hold miss", stream,
+                     dcp_latency_max, SEED_MISS_LATENCY));
+    end
+  endfunction
+
   // Back-to-back headers of one context with the changes that the design
   // review worked through: a stride change from 160 to 320 at TS 32000, SN
   // and TS jumps, TTL, PT and RND changes, and a new flow on a live context
@@ -2266,6 +2284,12 @@
     made_seed_stream(225);
     judge_spacing("seed streams", 1'b1);
     $display("latency seed streams: decompressor at most %0d cycles", dcp_latency_max);
+    clear_spacing();
+    dcp_latency_max = 0;
+    made_unscaled_stream(150);
+    judge_spacing("unscaled stream", 1'b1);
+    $display("latency unscaled stream: decompressor at most %0d cycles", dcp_latency_max);
+    judge_seed_miss("unscaled stream");
 
     // Compressor cases, with their packets held back and then sent to the
     // decompressor at full rate
