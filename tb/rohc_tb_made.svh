@@ -2229,8 +2229,10 @@
   // from the reference before and on that reference's grid, fails against
   // it, so the previous reference repairs it while A's seed is still in the
   // divider. The context keeps A's TS_OFFSET, and the UOR-2-TS with scaled
-  // bits after one more UO-0 lies on A's grid.
-  task automatic made_awaited_repair(input int ctx, input int steps);
+  // bits after one more UO-0 lies on A's grid. With reseed, the reference
+  // before A is an IR-DYN off the old grid in the slot before A, so the
+  // previous reference that repairs the UO-0 awaits an older seed than A's.
+  task automatic made_awaited_repair(input int ctx, input int steps, input bit reseed = 1'b0);
     flow_t       flow;
     flow_t       changed;
     flow_t       truth;
@@ -2254,6 +2256,10 @@
       made_send(ctx, flow, TYPE_UO0);
     end
     drain();
+    if (reseed) begin
+      flow    = stepped(flow);
+      flow.ts = flow.ts + 32'(1 + random_below(int'(stride) - 1));
+    end
 
     off = 0;
     for (int attempt = 0; attempt < 40 && off == 0; attempt++) begin
@@ -2279,6 +2285,10 @@
       return;
     end
 
+    if (reseed) begin
+      made_ir(flow, 1'b1);
+      made_send(ctx, flow, TYPE_IRDYN);
+    end
     made_ext3(ext, changed, 1'b0, 2, changed.ts, 1'b0, 1'b0, 0);
     made_uor2_ts(changed, changed.ts >> 14, changed.sn[5:0], ext);
     made_send(ctx, changed, TYPE_UOR2);

@@ -1264,6 +1264,11 @@
     made_inherited_previous(77, 1);
     made_inherited_previous(78, 2);
 
+    // A repair by a previous reference that awaits an older seed than the
+    // reference
+    made_awaited_repair(151, 1, 1'b1);
+    made_awaited_repair(152, 2, 1'b1);
+
     report_traffic();
     check_counters();
     expect_register(REG_IRQ_STATUS, 32'h7, 32'h7, "IRQ_STATUS after CRC failures and drops");
