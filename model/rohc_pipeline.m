@@ -18,6 +18,8 @@
 --  11  compressor window row written in C10, before the quotient
 --  12  a stale compressor header forwards to no one
 --  13  a quotient meeting its owner held in D5 is merged before its update
+--  14  decompressor lets a UO-0 into D4 while its previous reference awaits
+--      an older seed than the row's own
 
 const
   DIRECTION : 0;
@@ -47,6 +49,7 @@ type
     seedok : boolean;     -- seed (quotient) present for the row's TS
     seedstr: stride_t;    -- stride the seed was divided by
     owner  : number_t;    -- header whose division the row awaits, 0 = none
+    elder  : number_t;    -- older division the previous reference awaits
     valid  : boolean;
   end;
 
@@ -165,6 +168,7 @@ begin
   pipe[s].row.seedok := pipe[t].row.seedok;
   pipe[s].row.seedstr := pipe[t].row.seedstr;
   pipe[s].row.owner := pipe[t].row.owner;
+  pipe[s].row.elder := pipe[t].row.elder;
 end;
 
 -- Compressor forwarding (compressor specification, section 4.2): in C2 the
@@ -248,14 +252,10 @@ begin
          (!pipe[o].row.seedok & pipe[o].row.owner != 0);
 end;
 
--- the awaited quotient merges at the end of this cycle
-function seed_next(s : stage_t) : boolean;
-var owner : number_t;
+-- the quotient of header owner of the context of stage s merges at the end
+-- of this cycle
+function quotient_next(s : stage_t; owner : number_t) : boolean;
 begin
-  owner := pipe[older(s)].row.owner;
-  if pipe[older(s)].request | pipe[older(s)].dividing | pipe[older(s)].result then
-    owner := pipe[older(s)].num;
-  endif;
   for t : stage_t do
     if pipe[t].busy & pipe[t].ctx = pipe[s].ctx & pipe[t].num = owner then
       return (pipe[t].dividing & pipe[t].divleft <= 1 & t >= 4) | pipe[t].result;
@@ -264,13 +264,43 @@ begin
   return false;
 end;
 
+-- the awaited quotient merges at the end of this cycle
+function seed_next(s : stage_t) : boolean;
+var owner : number_t;
+begin
+  owner := pipe[older(s)].row.owner;
+  if pipe[older(s)].request | pipe[older(s)].dividing | pipe[older(s)].result then
+    owner := pipe[older(s)].num;
+  endif;
+  return quotient_next(s, owner);
+end;
+
+-- decompressor: the older header divides with unscaled TS bits while its
+-- reference awaits a quotient, or has left a previous reference that awaits
+-- an older quotient than the row's own. 0 when none.
+function elder_awaited(s : stage_t) : number_t;
+var o : 0..LAST+1;
+begin
+  o := older(s);
+  if o > LAST then return 0; endif;
+  if o <= 5 & pipe[o].kind = UNSCALED & !pipe[o].row.seedok & pipe[o].row.owner != 0 then
+    return pipe[o].row.owner;
+  endif;
+  return pipe[o].row.elder;
+end;
+
 function hold_seed() : boolean;
+var elder : number_t;
 begin
   if DIRECTION = 0 then return false; endif;
-  -- The family is known from the packet type alone, so a UOR-2 with
-  -- unscaled TS bits waits as well
-  if pipe[3].busy & (pipe[3].kind = SCALED | pipe[3].kind = UNSCALED) & PLANTED != 9 then
+  if pipe[3].busy & pipe[3].kind = SCALED & PLANTED != 9 then
     if seed_awaited(3) & !seed_next(3) then return true; endif;
+  endif;
+  -- A UO-0 that the previous reference may repair waits for that
+  -- reference's older quotient
+  if pipe[3].busy & pipe[3].kind = PLAIN & PLANTED != 14 then
+    elder := elder_awaited(3);
+    if elder != 0 & !quotient_next(3, elder) then return true; endif;
   endif;
   if pipe[9].busy & PLANTED != 10 then
     if pipe[9].request | pipe[9].dividing | pipe[9].result then return true; endif;
@@ -419,6 +449,9 @@ begin
         if pipe[4].kind = SCALED then
           assert pipe[4].row.seedok "scaled TS decoded without its seed";
         endif;
+        if pipe[4].kind = PLAIN then
+          assert pipe[4].row.elder = 0 "UO-0 decoded while its previous reference awaits an older seed";
+        endif;
         if pipe[4].kind = UNSCALED |
            (pipe[4].kind = PLAIN & !pipe[4].row.seedok & pipe[4].row.owner = 0) then
           pipe[4].request := true;
@@ -427,6 +460,11 @@ begin
       if pipe[5].busy then
         pipe[5].row.sver := pipe[5].num;
         pipe[5].row.wver := pipe[5].num;
+        if pipe[5].kind = UNSCALED & !pipe[5].row.seedok & pipe[5].row.owner != 0 then
+          pipe[5].row.elder := pipe[5].row.owner;
+        else
+          pipe[5].row.elder := 0;
+        endif;
         if pipe[5].request | pipe[5].dividing | pipe[5].result | pipe[5].kind = FULL then
           pipe[5].row.seedok := false;
           pipe[5].row.owner := pipe[5].num;
@@ -469,6 +507,9 @@ begin
         if pipe[u].busy & pipe[u].rowset & pipe[u].ctx = pipe[t].ctx & pipe[u].row.owner = pipe[t].num then
           pipe[u].row.seedok := true;
           pipe[u].row.owner := 0;
+        endif;
+        if pipe[u].busy & pipe[u].rowset & pipe[u].ctx = pipe[t].ctx & pipe[u].row.elder = pipe[t].num then
+          pipe[u].row.elder := 0;
         endif;
       endfor;
     endif;
@@ -619,6 +660,7 @@ startstate "reset"
     base[c].seedok := true;
     base[c].seedstr := 0;
     base[c].owner := 0;
+    base[c].elder := 0;
     base[c].valid := true;
     window[c] := base[c];
     lastnum[c] := 0;

@@ -83,7 +83,7 @@ for fault in 1 2 3 4 5 6 7 11 12; do
 done
 # the decompressor's planted runs allow 19 cycles, at which the design passes, so
 # that each shows its own fault and not the latency miss of the design
-for fault in 1 2 6 7 8 9 10 13; do
+for fault in 1 2 6 7 8 9 10 13 14; do
   check pipeline_dcp_p$fault "$here/rohc_pipeline.m" 1 $fault 19
   [ $? -eq 1 ] || { echo "pipeline_dcp_p$fault: fault not found"; failed=1; }
 done
