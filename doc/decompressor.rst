@@ -179,7 +179,11 @@ Bits     Field
 88:87    consecutive failures
 89       O-mode
 91:90    feedback already in the FIFO: 0 none, 1 NACK, 2 STATIC-NACK
-121:92   offset shift bits 29:0; 0 while a TS_SCALED is awaited
+117:92   offset shift bits 25:0; 0 while a TS_SCALED is awaited
+120:118  offset shift bits 28:26; while a TS_SCALED is awaited, the tag
+         of the older division that the previous reference awaits
+121      offset shift bit 29; while a TS_SCALED is awaited, the
+         previous reference awaits the older division of bits 120:118
 122      offset shift bit 30; while a TS_SCALED is awaited, a TS of the
          row has passed 2^32 since the divided TS
 123      offset shift bit 31 (sign); while a TS_SCALED is awaited, the
@@ -230,12 +234,17 @@ shift. A repair whose verdict falls in the cycle of the merge adds it in D5.
 Headers without TS bits carry such a wait on, and a header with scaled bits
 is held for it as for any seed (section 7).
 
-A row awaits one division at a time. A header that owned a division while
-the reference's TS_SCALED was still awaited would leave its previous
-reference without a valid TS_SCALED. The holds of section 7 keep every
-header of the UO-1 and UOR-2 family out of D4 while a seed of its context is
-awaited, a UO-0 then inherits the wait, and an IR or IR-DYN sets both
-references, so no header reaches that order.
+A header with unscaled TS bits owns a division and may pass while its
+reference's TS_SCALED is still awaited. The reference that it replaces, or
+the previous reference that a repair by candidate 3 keeps, then becomes a
+previous reference that waits for the older division (bit 121, with its tag
+in bits 120:118), and its TS_SCALED field keeps its SN distance. The older
+result always reaches the queue head first, and the merge adds its quotient
+to that distance. A UO-0 that the previous reference repaired while both
+divisions were awaited would need the older quotient and the newer
+remainder, so such a UO-0 is held (section 7), and a row never awaits two
+values for one reference. An IR or IR-DYN sets both references and clears
+the mark.
 
 5 Macro slots and forwarding
 ============================
@@ -360,9 +369,13 @@ seed is awaited its TS_SCALED is not known in D4, so a header that inherits
 the wait with a TS below the reference's (past the wrap, or a step back)
 marks the row, and a marked row is not continued. Three holds keep the results exact:
 
-- A header that may carry scaled TS bits (UO-1 or UOR-2 family) enters D4 only
-  when no older header of its context awaits a seed, or the awaited result is
-  at the queue head in the next cycle.
+- A header that may carry scaled TS bits (UO-1 or UOR-2 family, less a
+  UOR-2 with extension 3 and Tsc = 0) enters D4 only when no older header of
+  its context awaits a seed, or the awaited result is at the queue head in
+  the next cycle. A UO-0 enters D4 only when no older header of its context
+  leaves, or holds, a previous reference that waits for an older division
+  (section 4.2), or that division's result is at the queue head in the next
+  cycle.
 - A header that owns a division is not written in D9 before its result is in.
 - The egress buffer holds two beats; the pipeline holds when it could
   overflow.
@@ -386,21 +399,22 @@ clears the header's request, so a header held in D5 is granted and redone
 once. The reset clears the flip-flop. A redo puts
 the quotient at the queue head 7 cycles after the first grant.
 
-The first hold costs cycles only where a header of the UO-1 or UOR-2 family
-follows, within two headers of its context, a header whose TS_SCALED has to
+The first hold costs cycles only where a header that may carry scaled TS
+bits follows, within two headers of its context, a header whose TS_SCALED has to
 come from the divider: an IR or IR-DYN that starts a flow or changes TS or
 stride, a header with unscaled TS bits, or a header whose reference lost its
-seed. The family is told from the packet type in D1, so a UOR-2 with unscaled
-TS bits is held as well. A quotient is at the queue head 6 cycles after its
+seed. D1 tells the family from the packet type, and marks a UOR-2 with
+extension 3 and Tsc = 0, whose TS bits are all unscaled and which therefore
+passes without a seed. A quotient is at the queue head 6 cycles after its
 grant, while the next header of the context reaches D4 3 cycles after a grant
 in D3 and 1 cycle after a grant in D5. The held header enters D4 as its seed
-reaches the queue head (one cycle later behind a redo), and the holds add up
-where it owns a division itself, as a UOR-2 with unscaled bits behind a
-reseed does. The rate run measures first outputs up to 21 cycles after
-acceptance and up to 17 in counterexample P16, and the pipeline model finds
-18 (section 12 and the design specification, section 14). Repetitions of an IR
-or IR-DYN that continue the reference, and every header without TS bits, are
-never held.
+reaches the queue head (one cycle later behind a redo). The rate run
+measures first outputs up to 17 cycles after acceptance, 13 in
+counterexample P16 and 9 in a stream of 12 UOR-2 with unscaled bits behind a
+reseed (2.500 cycles per header), the errors run up to 18, and the pipeline
+model finds 15 (section 12 and the design specification, section 14).
+Repetitions of an IR or IR-DYN that continue the reference, and every header
+without TS bits other than the UO-0 of the second hold, are never held.
 
 7.1 Limits of the seed path
 ---------------------------
@@ -411,8 +425,7 @@ because the CRC covers it. A divider that produces digits by recurrence gives
 the most significant digits first, so the low bits that the decoding needs
 are the last to be known, and no part of the decoding can start earlier. The
 pipeline model meets the limit of 12 cycles only when a quotient is at the
-queue head 3 cycles after its grant (4 cycles give 14, 5 give 16 and the 6
-of this design give 18). A late verdict, taken once the quotient is in,
+queue head at most 4 cycles after its grant (the 6 of this design give 15). A late verdict, taken once the quotient is in,
 cannot hand a decided row to the next header of its context, because the
 winning candidate, the state and the failure count all follow from the CRC,
 so the next header is held instead.
@@ -430,12 +443,12 @@ Figure                 Released  Shorter      Small step   Reciprocal   Limit
                                  divider                   of stride
 =====================  ========  ===========  ===========  ===========  ===========
 dcp_errors             2.045     2.034        2.000        2.000        2.000
-design cases           2.426     2.246        2.131        2.230        2.000
-counterexample P16     2.267     2.050        2.133        2.000        2.000
-seed stream            4.387     3.484        2.645        2.968        2.000
-latest output, rate    21        15           13           13           12
-latest output, errors  15        11           15           15           12
-model passes at        18        14 to 18     17 to 18     12           12
+design cases           2.295     2.246        2.131        2.230        2.000
+counterexample P16     2.000     2.050        2.133        2.000        2.000
+seed stream            3.806     3.484        2.645        2.968        2.000
+latest output, rate    17        15           13           13           12
+latest output, errors  18        11           15           15           12
+model passes at        15        14 to 18     17 to 18     12           12
                                  by stride    with large
                                               steps
 latest new path (ps)   --        1,095 to     within       1,026 to     about 990
@@ -585,15 +598,15 @@ except the streams that hold a header for a seed (section 7).
 Stream                    Cycles per header     Note
 ========================  ====================  ==========================
 dcp_errors                2.045                 88 headers
-design cases              2.426                 61 headers
-counterexample P16        2.267                 60 headers, up to 17 cycles
-seed stream               4.387                 31 headers, up to 19 cycles
-other cases               2.000
+design cases              2.295                 61 headers
+seed stream               3.806                 31 headers, up to 17 cycles
+unscaled stream           2.500                 12 headers, up to 9 cycles
+other cases               2.000                 P16 up to 13 cycles
 ========================  ====================  ==========================
 
-The latest first output over the run's 930 decompressor headers comes 21
-cycles after acceptance, against the limit of 12. With ``+seed=8`` the
-workload run also meets the case and measures 2.003 cycles per header (two
+The latest first output over the run's 979 decompressor headers comes 17
+cycles after acceptance, and over the errors run's 3,300 headers 18 cycles,
+against the limit of 12. With ``+seed=8`` the workload run also meets the case and measures 2.003 cycles per header (two
 UO-1 held 4 cycles each), while its default seed measures 2.000.
 
 The results of the synthesis of section 3 are listed below.

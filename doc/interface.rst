@@ -237,8 +237,9 @@ decompressor, section 9.
    * - Back-to-back headers on one context
      - Each header uses the update of the one before it, taken by forwarding
        inside the pipeline. The rate stays one header every 2 cycles, except
-       that a decompressor header with scaled TS bits can be held up to four
-       cycles for a timestamp seed (design specification, section 6.5).
+       that a decompressor header with scaled TS bits, or a UO-0 behind a
+       header with unscaled TS bits, can be held up to four cycles for a
+       timestamp seed (design specification, section 6.5).
    * - Counter write and counter increment in one cycle
      - The write is kept and the increment is lost.
    * - IRQ_STATUS clear and a source event on the same bit in one cycle

@@ -20,8 +20,8 @@ returns the rebuilt header. The payload never passes through the block.
 Each direction accepts one header every 2 core cycles, back-to-back headers on
 one context included. The compressor returns its first output beat 10 cycles
 after acceptance and the decompressor 7 cycles after it. A decompressor header
-that waits for a timestamp seed was seen to leave up to 21 cycles after
-acceptance in the bench's rate run, and the pipeline model finds 18, over
+that waits for a timestamp seed was seen to leave up to 18 cycles after
+acceptance in the bench, and the pipeline model finds 15, over
 the limit of 12. The seed path stays as built, because none of the three
 redesigns built as studies removes every hold at this clock (section 6.5). The block is one
 flat level in ASAP7 with a window depth (``WINDOW_DEPTH``) of 2 and 10 SRAM
@@ -218,21 +218,23 @@ The decompressor's divider has six stages of 2, 3, 3, 3, 3 and 2 digits, and
 its result returns six cycles after the grant. The decompressor keeps the last
 full TS (TS_REF), so a header without TS bits needs no seed. A header of the
 UO-1 or UOR-2 family, which may carry scaled TS bits, enters D4 only when no
-older header of its context awaits a seed. It is held when it follows, within
-two headers of its context, a header whose TS_SCALED has to come from the
+older header of its context awaits a seed. A UOR-2 whose TS bits are all
+unscaled (extension 3 with Tsc = 0) decodes against TS_REF and is not held.
+A header that may carry scaled bits is held when it follows, within two
+headers of its context, a header whose TS_SCALED has to come from the
 divider, until that seed is at the queue head. The cases
 and the merge rules are given in ROHC engine: decompressor, section 7.
 
-The pipeline model meets the latency limit only with a quotient 3 cycles
-after its grant, which needs more than five radix-4 digits a stage against
-the three of section 9.2. A late verdict leaves the next header of the
+The pipeline model meets the latency limit only with a quotient at most 4
+cycles after its grant, which needs four radix-4 digits a stage against the
+three of section 9.2. A late verdict leaves the next header of the
 context without a decided row, so that header is held instead. Three
 redesigns were built on copies of the RTL and measured: a divider that skips
 the digits the stride makes zero (4 or 5 cycles), a small-step path that
 finds reseeds within 16 strides without the divider, and a reciprocal of the
 stride kept in the context with a two-cycle product. The best of them brings
-the seed stream from 4.387 to 2.645 cycles per header and the latest first
-output from 21 to 13 cycles, and each still holds a header behind some
+the seed stream to 2.645 cycles per header and the latest first output to
+13 cycles, and each still holds a header behind some
 reseed of its context. Their figures and causes are given in ROHC engine:
 decompressor, section 7.1.
 
@@ -247,18 +249,19 @@ the limit of 12 cycles.
 Direction      Stages      Nominal  Worst                                      Limit
 =============  ==========  =======  =========================================  =====
 compressor     C0 to C12   10       10                                         12
-decompressor   D0 to D9    7        21 in the bench, 18 in the model           12
+decompressor   D0 to D9    7        18 in the bench, 15 in the model           12
 =============  ==========  =======  =========================================  =====
 
 The nominal figures and the rate come from the bench's workload run, which
 prints 2.000 cycles per header and latencies of 10 and 7 cycles. The
 decompressor takes exactly 2 cycles per header on every test case, except on
 streams in which a header that needs a real division is followed within two
-headers of its context by a header of the UO-1 or UOR-2 family. The bench's rate run then
-measures 2.045 cycles per header on the dcp_errors case, 2.426 on its
-stream of the design cases and 4.387 on its seed stream, and a latest first
-output 21 cycles after acceptance (ROHC engine: decompressor, section 12).
-The decompressor's pipeline model finds a first output 18 cycles after
+headers of its context by a header that may carry scaled TS bits. The bench's
+rate run then measures 2.045 cycles per header on the dcp_errors case, 2.295
+on its stream of the design cases and 3.806 on its seed stream, and a latest
+first output 17 cycles after acceptance, and its errors run 18 (ROHC engine:
+decompressor, section 12).
+The decompressor's pipeline model finds a first output 15 cycles after
 acceptance and none later, which is over the limit and stands as a miss
 (section 14). These misses follow from the divider's latency
 (section 6.5).
@@ -717,8 +720,8 @@ stored with the stride it was divided by and is in before a row or a TS field
 needs it, that the valid bit follows invalidation, and that the first output
 beat leaves within 12 cycles. The message model and the compressor's pipeline
 model pass. The decompressor's pipeline model fails on latency alone. It
-finds a first output 18 cycles after acceptance: it fails at a limit of 17
-and passes at 18, in a run longer than ``make model`` allows.
+finds a first output 15 cycles after acceptance: it fails at a limit of 14
+and passes at 15, in a run longer than ``make model`` allows.
 
 The models found these faults.
 
@@ -742,17 +745,18 @@ The models found these faults.
   keeps them when they turn stale later (ROHC engine: compressor, section 8).
 - The decompressor's first output leaves late when a header of the UO-1 or
   UOR-2 family waits before D4 for the seed of an older header of its
-  context. A reseed, a UOR-2 with unscaled TS bits and a UO-1 in a row wait
-  twice (P16). This stands as a miss against the limit of 12, in the bench
-  (up to 21 cycles) and in the model (more than 17).
+  context. This stands as a miss against the limit of 12, in the bench
+  (up to 18 cycles) and in the model (15).
 - The decompressor's model first counted waited cycles only up to 7, so it
-  could show no first output later than 14 cycles, and it held only headers
-  with scaled bits, where the RTL holds every UOR-2. Both now follow the RTL,
-  and the worst case went from 14 to more than 17.
-- With the quotient 3 cycles after its grant (DIVIDER 3) the decompressor's
-  model meets the limit of 12, with 4 it misses it, and with 5 it finds more
-  than 13. A divider of 3 cycles does not fit this clock (section 9.2), so
-  no shorter seed path was built.
+  could show no first output later than 14 cycles. It now counts every
+  waited cycle and holds the headers that the RTL holds: a header with
+  scaled TS bits for an awaited seed, and a UO-0 for the older seed of a
+  previous reference (ROHC engine: decompressor, section 7).
+- With the quotient 3 or 4 cycles after its grant (DIVIDER 3 or 4) the
+  decompressor's model meets the limit of 12, and with 5 it misses it. A
+  divider of 4 cycles for every stride does not fit this clock (section 9.2
+  and ROHC engine: decompressor, section 7.1), so no shorter seed path was
+  built.
 
 The following had to be decided while writing the models, and the sections
 above follow them.

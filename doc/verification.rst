@@ -163,8 +163,9 @@ rate           Every case of ``tests/cases/`` on both directions with the       
                reseeds followed at once by scaled TS bits, model
                counterexamples P15 and P16, a seed stream on one context
                (reseed, unscaled TS bits, two unscaled headers in a row and
-               a new stride, each followed at once by scaled bits), and the
-               compressor's cases (case 3, SN
+               a new stride, each followed at once by scaled bits), 12 UOR-2
+               with unscaled TS bits back to back behind a reseed (context
+               150), and the compressor's cases (case 3, SN
                and TS jumps, TTL, PT and RND changes, a new flow) held back
                and then sent to the decompressor at full rate. Each stream
                must keep 2.000 cycles per header in each direction. It prints
@@ -260,12 +261,15 @@ Run             Check                                                Specificati
 rate, every     A decompressor header with scaled TS bits is held    design specification,
 run             for the seed of an older header of its context, so   section 6.6
                 the streams that reseed take more than 2 cycles per
-                header (dcp_errors 2.045, design cases 2.426, P16
-                2.267, seed stream 4.387) and the held headers
-                leave up to 21 cycles after their acceptance (13 in
-                P15, 17 in P16, 19 in the seed stream, 20 in the
-                errors run, 13 in the stress run), and the workload
-                with seed 8 measures 2.003. ``make known-misses``
+                header (dcp_errors 2.045, design cases 2.295, seed
+                stream 3.806, unscaled stream 2.500) and the held
+                headers leave up to 18 cycles after their
+                acceptance (13 in P15 and P16, 17 in the seed
+                stream, 9 in the unscaled stream, 18 in the errors
+                run), and the workload with seed 8 measures 2.003.
+                The rate run fails the unscaled stream if it passes
+                3.806 cycles per header or 18 cycles, with or
+                without ``+known_misses``. ``make known-misses``
                 repeats the figures. ROHC engine: decompressor,
                 section 7.1 gives the three redesigns built as
                 studies and their figures.
@@ -359,10 +363,11 @@ P16    First output later than 17 cycles (a miss): a UOR-2   IR-DYN that reseeds
 ``make model`` runs both models through ``model/run_models.sh``. Each run
 fails on an error or after 300 seconds, and ``--planted`` checks that every
 planted fault is found (4 in the message model, 9 in the compressor's
-pipeline and 8 in the decompressor's). The compressor's pipeline runs with one
+pipeline and 9 in the decompressor's). The compressor's pipeline runs with one
 context and one feedback word, the decompressor's with two contexts, to stay
 inside the time limit. The results below are from this machine with 4
-threads. Where a run fails, the states explored before the first error vary
+threads, and the decompressor's runs at other limits or DIVIDER values with
+3. Where a run fails, the states explored before the first error vary
 with the threads. A header's waited cycles are kept up to the first miss of
 the limit, so a run with a higher limit shows how late the worst first output
 is, and the constant DIVIDER sets the cycles from a decompressor grant to its
@@ -380,18 +385,16 @@ pipeline_cmp         no read meets a write, window and state       1,389,418   3
                      carry the older update, no feedback lost,
                      quotient with its stride and in time,
                      invalidation kept
-pipeline_dcp         as above for the decompressor, seed holds,    1.1 to 1.4  56 to   run, fails
-                     first output within 12 cycles                 million     108 s   (P15, P16)
-pipeline_dcp at 17   the same with a limit of 17 cycles            872,216     42 s    run once, fails
-pipeline_dcp at 18   the same with a limit of 18 cycles            3,616,692   708 s   run once, pass
-                                                                                       (seed study
-                                                                                       shortdiv)
-pipeline_dcp at 19   the same with a limit of 19 cycles, to show   3,616,708   273 s   run once, pass
+pipeline_dcp         as above for the decompressor, seed holds,    1,116,868   34 s    run, fails
+                     first output within 12 cycles
+pipeline_dcp at 14   the same with a limit of 14 cycles            1,306,364   68 s    run once, fails
+pipeline_dcp at 15   the same with a limit of 15 cycles            3,456,016   223 s   run once, pass
+pipeline_dcp at 19   the same with a limit of 19 cycles, to show   3,456,016   214 s   run once, pass
                      that nothing else fails
-DIVIDER 3, 4, 5      the decompressor's model with its quotient    2,014,636,  194 s,  run once: pass
-                     3, 4 or 5 cycles after the grant, limits of   885,111,    73 s,   at 12, fails
-                     12, 12 and 13 cycles                          953,132     65 s    at 12 and 13
-planted faults       21 faults, each found, the decompressor's     n/a         408 s   run, pass
+DIVIDER 3, 4, 5      the decompressor's model with its quotient    1,970,308,  131 s,  run once: pass
+                     3, 4 or 5 cycles after the grant, a limit     2,149,666,  141 s,  at 3 and 4,
+                     of 12 cycles                                  754,092     36 s    fails at 5
+planted faults       22 faults, each found, the decompressor's     n/a         --      run, pass
                      at a limit of 19 cycles
 ===================  ============================================  ==========  ======  ==============
 
@@ -650,6 +653,16 @@ them.
   UOR-2-TS with scaled bits coded against the first header, which only the
   previous reference decodes, was dropped. Each waiting reference now keeps
   its own SN distance and takes the seed.
+
+A UOR-2 with unscaled TS bits passes the hold while its reference awaits a
+seed, so the reference that it replaces waits for an older division than
+the row's own. Contexts 151 and 152 send an IR-DYN off the old grid, a
+UOR-2-TS with unscaled bits off that grid in the next slot, and a UO-0 on
+the IR-DYN's grid behind it, which the previous reference repairs, then a
+UOR-2-TS with scaled bits on the new TS_OFFSET. Without the hold of such a
+UO-0 (ROHC engine: decompressor, section 7) the scaled header was dropped
+with status 1 and, at one seed, a UO-0 was delivered wrong with status 0.
+Both cases pass with seeds 1 to 5.
 
 A bench check compiled into the RTL runs compares the remainder merged into
 D5 with TS less TS_SCALED x TS_STRIDE of a row that awaited its TS_SCALED,
