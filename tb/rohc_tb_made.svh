@@ -2344,19 +2344,32 @@
     end
     drain();
 
+    // SN + 64 changes bit 6 of SN and of IP-ID, which CRC-7 cannot tell apart
+    // unless one of them carries, so a flow whose bit 6 is clear is first
+    // moved on by 40 headers.
     found = 1'b0;
-    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
-      int jump;
-      jump  = 1 + random_below(8);
-      first = moved(flow, jump, jump);
-      if (kind == 2) begin
-        first.ts = first.ts + 32'(1 + random_below(159));
-      end else begin
-        first.ts_stride = 32'(161 + random_below(2000));
-        first.ts        = first.ts + 32'(random_below(100000));
+    for (int round = 0; round < 3 && !found; round++) begin
+      if (round > 0) begin
+        for (int k = 0; k < 40; k++) begin
+          flow = stepped(flow);
+          made_uo0(flow);
+          made_send(ctx, flow, TYPE_UO0);
+        end
+        drain();
       end
-      late  = moved(first, 1, 1);
-      found = crc_differs(late, moved(late, 64, 0), 1'b1) && crc_differs(late, moved(late, 128, 0), 1'b1);
+      for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+        int jump;
+        jump  = 1 + random_below(8);
+        first = moved(flow, jump, jump);
+        if (kind == 2) begin
+          first.ts = first.ts + 32'(1 + random_below(159));
+        end else begin
+          first.ts_stride = 32'(161 + random_below(2000));
+          first.ts        = first.ts + 32'(random_below(100000));
+        end
+        late  = moved(first, 1, 1);
+        found = crc_differs(late, moved(late, 64, 0), 1'b1) && crc_differs(late, moved(late, 128, 0), 1'b1);
+      end
     end
     if (!found) begin
       fail($sformatf("bench: no TS on ctx %0d keeps the candidates apart", ctx));
