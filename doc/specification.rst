@@ -485,6 +485,9 @@ every path, so the base's worst paths miss it by about 10 ps before the ECO
 The tree builder makes the whole tree of ``clk`` from its pin at the west edge
 with SLVT buffers (BUFx4 to BUFx16f, BUFx16f at the root), a skew target of
 40 ps, and a rule of double width and spacing on the root and trunk nets.
+The root buffer is then moved from the pin to the midpoint of the first VSS
+and VDD straps, because it draws the most current of any cell and at the
+core's edge its rail ran 5.3 um to the first VDD strap (section 11).
 Insertion is capped at 350 ps and skew at the port registers of ``cmp``,
 ``dcp``, ``fb`` and ``axi`` at 80 ps. The project's own script
 (``make clock-report``) measures both at the port registers, since sign-off
@@ -584,7 +587,7 @@ In run 14 this reduced 958 of the 27,655 pairs to one cut and took out both
 cuts of 17 pairs.
 
 The static IR limit of 2% per rail covers the block and the modem top, because
-the drops add. The analysis feeds the block where the top's supply straps are
+the drops add, and the block's share is 1.5% per rail. The analysis feeds the block where the top's supply straps are
 taken to cross it: every 50 um up the die, 16 um wide, each reaching every M9
 strap of its net at three points. The rails carry each cell's current to the
 nearest stack, so the strap pitch sets most of the drop. The figures below
@@ -600,13 +603,18 @@ Grid                        Power (mW)       Drop VDD, VSS    Run
 6 um, every strap fed       90.6             1.59%, 1.53%     run 8
 6 um, stacks cut beside     89.4             1.42%, 1.13%     sign-off 4, on run 14
 cell V1, frozen outline
+6 um, root buffer at the    91.6             1.08%, 1.33%     run 23
+core's edge moved between
+the first straps
 ==========================  ===============  ===============  =====================================
 
 With a feed point every 48 um along x, three of every four straps were fed
-only through the M1 rails. The worst points of run 14 are the clock root
-buffer at the west edge of the core (VDD) and the feedback FIFO (VSS). The
-modem top's grid keeps 0.5% of the limit (3.5 mV) for its own drop down to
-the crossings.
+only through the M1 rails. The first VDD strap stands 6 um from the core's
+west edge, and the clock root buffer, which the tree leaves at the clk pin
+there, was the worst VDD point (1.44% in run 22) until it was moved between
+the first straps (section 10). The worst VSS point is now an output buffer at
+the east edge, 5.1 um from the last VSS strap. The modem top's grid keeps
+0.5% of the limit (3.5 mV) for its own drop down to the crossings.
 
 12 Test
 =======
