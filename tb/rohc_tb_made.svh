@@ -2067,7 +2067,10 @@
   // that TS_OFFSET. The offset shift of the repaired reference then needs
   // more than 24 bits. With carried, the pipeline drains between the
   // headers and a UO-0 on the repaired reference carries the shift on.
-  task automatic made_previous_stride(input int ctx, input bit ipv6, input bit carried);
+  // With unstrided the IR sends TSS = 0, so the reference that repairs the
+  // UO-0 has TS_STRIDE 0 and TS_SCALED 0.
+  task automatic made_previous_stride(input int ctx, input bit ipv6, input bit carried,
+                                      input bit unstrided = 1'b0);
     flow_t       flow;
     flow_t       moved_off;
     flow_t       truth;
@@ -2080,7 +2083,10 @@
     logic [7:0]  none [$];
     flow              = made_flow(ctx, ipv6, 1);
     flow.random_ip_id = 1'b0;
-    made_ir(flow, 1'b0);
+    if (unstrided) begin
+      flow.ts_stride = 32'd0;
+    end
+    made_ir(flow, 1'b0, 1'b1, MODE_U, !unstrided);
     made_send(ctx, flow, TYPE_IR);
     for (int k = 0; k < 2; k++) begin
       flow = stepped(flow);
@@ -2102,7 +2108,7 @@
       truth.ts            = flow.ts + 32'd2 * truth.ts_stride;
       first               = stepped(moved_off);
       offset              = moved_off.ts % moved_off.ts_stride;
-      scaled              = flow.ts / flow.ts_stride + 32'd2;
+      scaled              = (unstrided ? 32'd0 : flow.ts / flow.ts_stride) + 32'd2;
       shift               = offset - (truth.ts - scaled * truth.ts_stride);
       if (crc_differs(truth, first, 1'b0) && crc_differs(truth, moved(first, 16, 16), 1'b0) &&
           shift + 32'h0080_0000 >= 32'h0100_0000) begin

@@ -1255,6 +1255,9 @@
     made_previous_stride(70, 1'b0, 1'b0);
     made_previous_stride(71, 1'b1, 1'b1);
 
+    // The same repair by a reference that had no stride
+    made_previous_stride(79, 1'b0, 1'b0, 1'b1);
+
     // TS_SCALED and TS_OFFSET after repairs and inherited seeds
     made_stride_refresh(72, 1'b0);
     made_stride_refresh(73, 1'b1);
