@@ -439,17 +439,9 @@ round E3 on it the 952.32 MHz revision.
    * - mutants
      - 26 of 30 mutants over all modules and 14 of 20 in control logic make
        some run fail or hang, and every run passes without one
-     - passed: 26 of 30 and 19 of 20 (sign-off run 4 and CI at commit
-       8917c00, and again with counterexample P16 and the seed stream in
-       the bench, with the same survivors). Of the four survivors over all
-       modules, three need a TS_SCALED distance that a window of depth 2
-       never reaches (k of 12 in the TS sizing, a 3-octet TS field, and
-       quotient bit 29 of the divider), and one changes TS_SCALED only while
-       TS_STRIDE is 0, where every way to a new stride divides again. The
-       control survivor inverts the tag match of a seed merged into the row
-       held in D4. The errors run brings another context's seed to the queue
-       head while a waiting row is in D4, moving or behind a ``dcp_out``
-       stall, and still does not catch it.
+     - passed: 27 of 30 and 20 of 20 (``--only mutants`` at commit
+       23cf10f). The three survivors, all in the compressor, change no
+       output that any input can reach (table below).
    * - scan shift simulation
      - each of the 16 chains, on the stitched netlist at 10 ns with
        ``scan_en`` at 1, returns a walking one and an alternating pattern
@@ -470,9 +462,9 @@ round E3 on it the 952.32 MHz revision.
        items, sign-off run 4), and on round E3's netlist by the equivalence
        tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 5)
 
-The three compressor survivors over all modules change nothing that any
-input can reach, so no bench run can catch them. Sign-off's proof cannot show
-this, because it leaves the data read from the context macros free, while
+The three survivors change nothing that any input can reach, so no bench
+run can catch them. Sign-off's proof cannot show this, because it leaves
+the data read from the context macros free, while
 every valid window entry that the compressor reads was written by the
 compressor itself in the same TS_SCALED epoch. They stand as known weaknesses
 of the mutants check, with the reasons given in the table below.
@@ -515,14 +507,17 @@ strides apart on every context of ``u_ipv4`` and ``u_ipv6``, and 15 and then
 16 strides in ``ts_seed``. The last two of the three headers are 15 and 30
 TS_SCALED away from the window entries, and on IPv4 contexts they leave as
 UOR-2-TS with extension 3 and a one-octet TS field. The step of 16 strides
-reseeds. No new case was added for these mutants. The bench passed on the
-unchanged RTL and bench of commit ``94f22af`` with ``signoff run
-signoff/rohc_top.toml --only design,bench -j 2 --out build/signoff/tbm-bench``
-(15 of 15 items). The mutants check on the same commit, ``signoff run
-signoff/rohc_top.toml --only mutants -j 2 --out build/signoff/tbm-mut``,
-passed with 26 of 30 caught over all modules and 19 of 20 in control logic.
-Its five survivors are those that the mutants row above describes, four over
-all modules and one in control logic.
+reseeds. Each of the three mutants, applied by hand to a copy of the RTL,
+passes all twelve runs.
+
+The mutant ``'stride == 16'd0'`` stuck at 0 in the logic of ``final_known``
+in ``rohc_dcp_verdict`` (line 186) leaves the TS_SCALED of a header with
+TS_STRIDE 0 unknown. It changes an output only when such a header later
+repairs another as the previous reference, without a division. The errors
+run's case on context 79 does this: an IR with TSS = 0 is the previous
+reference when a UOR-2 brings a new stride with unscaled TS bits, the UO-0
+behind it is repaired by that reference, and the UOR-2 with scaled bits
+after the repair is dropped with the mutant.
 
 6 Known faults and weaknesses
 =============================
