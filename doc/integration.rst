@@ -42,17 +42,17 @@ at these pins. The top's tree must balance its other sinks to the insertion
 delay at the block's port registers, listed below from the clock report of
 each revision (``make clock-report`` and ``make eco-clock-report``, extracted
 wires, one session for SS and FF and one for TT). The ECO resizes no clock
-cell, so both revisions agree within 0.1 ps.
+cell, so both revisions agree within 0.2 ps.
 
 ========  ======  ============================  ============================
-Clock     Corner  Base (run 14): mean, latest   ECO (round E3): mean, latest
+Clock     Corner  Base (run 27): mean, latest   ECO (round E8): mean, latest
 ========  ======  ============================  ============================
-``clk``   SS      289.1 ps, 301.8 ps            289.1 ps, 301.9 ps
-``clk``   TT      223.8 ps, 233.5 ps            223.8 ps, 233.5 ps
-``clk``   FF      189.7 ps, 197.7 ps            189.7 ps, 197.7 ps
-``aclk``  SS      171.7 ps, 172.2 ps            171.7 ps, 172.2 ps
-``aclk``  TT      132.7 ps, 133.1 ps            132.7 ps, 133.1 ps
-``aclk``  FF      112.7 ps, 113.2 ps            112.7 ps, 113.2 ps
+``clk``   SS      296.7 ps, 307.2 ps            296.8 ps, 307.3 ps
+``clk``   TT      231.3 ps, 239.4 ps            231.4 ps, 239.6 ps
+``clk``   FF      197.4 ps, 205.9 ps            197.5 ps, 206.1 ps
+``aclk``  SS      184.7 ps, 185.2 ps            184.7 ps, 185.2 ps
+``aclk``  TT      142.5 ps, 143.0 ps            142.5 ps, 143.0 ps
+``aclk``  FF      120.5 ps, 120.9 ps            120.5 ps, 120.9 ps
 ========  ======  ============================  ============================
 
 The port budgets count from the mean arrival at the port registers, so the
@@ -208,11 +208,13 @@ west edge.
 The block's supply pins, VDD and VSS, are its M9 straps: 1.2 um wide, one of
 each net every 6 um across the whole block. Signals inside the block use M1
 to M7. The static IR drop limit is 2% per rail for the block and the modem's
-grid together. The block's analysis feeds each M9 strap where the modem's
-supply straps are taken to cross it, every 50 um up the die and 16 um wide,
-and gives 1.42% on VDD and 1.13% on VSS at TT on the workload, with 2.5 mW
-per SRAM macro (sign-off run 4, on run 14). The modem's grid must therefore
-keep its own drop, down to those crossings, under 0.5% (3.5 mV).
+grid together, of which the block takes 1.5%. The block's analysis feeds
+each M9 strap where the modem's supply straps are taken to cross it, every
+50 um up the die and 16 um wide. At TT on the workload, with 2.5 mW per SRAM
+macro, it gives 0.99% on VDD and 1.47% on VSS for the base (sign-off run 13,
+on run 27) and 1.52% on VSS for the 952.32 MHz revision (sign-off run 14),
+which misses the block's share by 0.02% at one clock buffer. The modem's
+grid must keep its own drop, down to those crossings, under 0.5% (3.5 mV).
 
 No signal of the top may cross the block. Its abstract blocks M1 to M8 over
 the whole outline, because every rail stack lands on M8 and the macro grid
@@ -261,23 +263,23 @@ a typical-corner view only, so paths through it are estimates.
 10 Layout figures
 =================
 
-The figures below come from run 14, the base at 921.6 MHz, and from ECO round
-E3 on it, and from the sign-off runs on both (sign-off runs 4 and 7 of the
-run records).
+The figures below come from run 27, the base at 921.6 MHz, from ECO round E8
+on it, and from the sign-off runs on both (sign-off runs 13 and 14 of the run
+records). Slacks depend on paths through the SRAM macros, whose typical view
+stands in for SS and FF, so they are estimates.
 
 ============================  =================================================
 Figure                        Value
 ============================  =================================================
 Outline                       die 312.66 x 208.44 um, core 308.34 x 204.12 um
-Standard cells                143,487 (fill, tap and decap left out); 143,494
+Standard cells                150,851 (fill, tap and decap left out); 150,866
                               after the ECO
 SRAM macros                   10 fakeram_256x128 in one row along the south edge
-Utilization                   52.2% at the floorplan
 Clock insertion delay         section 2, both revisions
-Worst setup slack (sign-off)  +31.7 ps at 921.6 MHz, +24.7 ps at 1050.06 ps
-Worst hold slack (sign-off)   +8.1 ps (base), +8.1 ps (ECO), at FF
-Static IR drop (sign-off)     1.42% VDD, 1.13% VSS (base); 1.47%, 1.17% (ECO)
-Power at TT, workload         89.4 mW (base); 91.6 mW (ECO)
+Worst setup slack (sign-off)  +17.7 ps at 921.6 MHz, +26.1 ps at 1050.06 ps
+Worst hold slack (sign-off)   +9.8 ps (base), +9.9 ps (ECO), at FF
+Static IR drop (sign-off)     0.99% VDD, 1.47% VSS (base); 1.02%, 1.52% (ECO)
+Power at TT, workload         91.3 mW (base); 93.5 mW (ECO)
 ============================  =================================================
 
 The sign-off command's slack check passes all 36 items (func and shift, SS,
