@@ -103,6 +103,9 @@ records.
 * run22_27.rst: the protocol fixes, their timing, the root buffer's place
   for the IR-drop share and the narrowed seed hold (runs 22 to 27), and ECO
   round E8
+* signoff8.rst: ``make signoff`` on both revisions from a clean checkout,
+  sign-off runs 13 (run 27) and 14 (round E8), with the M4.S.2 markers traced
+  to the SRAM macro's own abstract
 
 The seed-path studies of the decompressor, each a patch to the released
 tree, have their records in ``studies/seed/``.
