@@ -409,8 +409,9 @@ stride, seed and valid bit, the output queue and the second beat of a long IR.
 =================
 
 The checks below complete the plan. Sign-off runs the first four, and the
-project's own scripts the rest. Layout run 14 is the current base, and ECO
-round E3 on it the 952.32 MHz revision.
+project's own scripts the rest. Layout run 27 is the current base, and ECO
+round E8 on it the 952.32 MHz revision, both judged by ``make signoff`` in a
+clean checkout of commit 44c9d7a (sign-off runs 13 and 14).
 
 .. list-table::
    :header-rows: 1
@@ -422,20 +423,19 @@ round E3 on it the 952.32 MHz revision.
    * - bench on RTL
      - every run of section 2 ends with BENCH PASS
      - passed, in sign-off's bench check with the workload figures above
-       (sign-off runs 4 and 5, and CI at commit 8917c00), and again with
-       counterexample P16 and the seed stream in the rate run (15 of 15
-       items, the rate run's worst decompressor stream at 4.387 cycles per
-       header), in sign-off run 7 at commit be58cfc
+       (16 of 16 items, the rate run's worst decompressor stream at 3.806
+       cycles per header, sign-off runs 13 and 14), and in CI at the main
+       line's head
    * - gate-level simulation
      - every run passes on the synthesized and on the final netlist, from
        three random start states and from all ones, for the base and for the
        ECO database
-     - passed: 22 of 22 items on run 14 (sign-off run 4) and 22 of 22 on
-       round E3 (sign-off run 5)
+     - passed: 24 of 24 items on run 27 (sign-off run 13) and 24 of 24 on
+       round E8 (sign-off run 14)
    * - coverage
      - all runs together reach 90% of lines and of branches
-     - passed: 98.4% of lines and 97.0% of branches (sign-off run 4, and
-       again with counterexample P16 and the seed stream in the bench)
+     - passed: 98.3% of lines and 97.1% of branches (sign-off runs 13 and
+       14)
    * - mutants
      - 26 of 30 mutants over all modules and 14 of 20 in control logic make
        some run fail or hang, and every run passes without one
@@ -446,21 +446,21 @@ round E3 on it the 952.32 MHz revision.
      - each of the 16 chains, on the stitched netlist at 10 ns with
        ``scan_en`` at 1, returns a walking one and an alternating pattern
        after its length, inverted at every SDFHx1 stage
-     - passed on run 14's placed and routed netlists, all 16 chains
-       (``make signoff`` at commit 8917c00)
+     - passed on run 27's placed and routed netlists and on round E8's
+       routed netlist, all 16 chains (``make signoff`` at commit 44c9d7a)
    * - four-state reset simulation
      - from an all-unknown start, with both resets asserted for 4 cycles of
        each clock, no valid, ready, response or interrupt output is unknown
        after release, on RTL and the final netlist
-     - passed on the RTL and on run 14's routed netlist (``make signoff``
-       at commit 8917c00)
+     - passed on the RTL and on the routed netlists of run 27 and round E8
+       (``make signoff`` at commit 44c9d7a)
    * - equivalence
      - the placed and the final netlist are proved equal to the RTL in
        functional mode (``scan_en`` at 0), with the macros compared at their
        pins
-     - proved on run 14's final netlist by sign-off's equiv check (6 of 6
-       items, sign-off run 4), and on round E3's netlist by the equivalence
-       tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 5)
+     - proved on run 27's final netlist by sign-off's equiv check (6 of 6
+       items, sign-off run 13), and on round E8's netlist by the equivalence
+       tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 14)
 
 The three survivors change nothing that any input can reach, so no bench
 run can catch them. Sign-off's proof cannot show this, because it leaves

@@ -92,7 +92,9 @@ checks passed, drc open on the same tool row, and ir failed on VSS:
 The worst point is the base's, and the revision's clock draws 3.3% more
 current there. The miss is listed in ``signoff/pending``. The frozen check
 found no change of ports, pins, pin order, outline, logic or clock tree, and
-the goals on the period (1.0501 ns) and the touched share passed. The
+the goals on the period (1.0501 ns) and the touched share passed, and the
+equivalence tool proved the revision's netlist equal to the RTL with scan_en
+at 0 (``make eco-equiv``, EQUIVALENT). The
 project's own checks passed on the revision's routed netlist: scan shift
 through all 16 chains, the four-state reset check, the SLVT share (2.33%),
 the clock report and ``make macro-edge-drc``. ``make signoff`` therefore
