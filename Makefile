@@ -124,7 +124,7 @@ $(B)/4_cts.odb: $(B)/keys/4_cts
 	$(call logged,STAGE_IN=$(B)/3_place.odb $(call pnr_run,flow/cts.tcl),4_cts)
 
 $(B)/keys/5_route: $(B)/4_cts.odb FORCE
-	$(call content_key,$< flow/route.tcl flow/report.tcl $(FLOW_COMMON),$(VT_FLAVOURS))
+	$(call content_key,$< flow/route.tcl flow/stack_clear.tcl flow/stack_cuts_common.tcl flow/report.tcl $(FLOW_COMMON),$(VT_FLAVOURS))
 $(B)/5_route.odb: $(B)/keys/5_route
 	$(call logged,STAGE_IN=$(B)/4_cts.odb $(call pnr_run,flow/route.tcl),5_route)
 
@@ -139,7 +139,7 @@ $(B)/5_3_hold.odb: $(B)/keys/5_3_hold
 	$(call logged,VIEW_CORNER=FF STAGE_OUT=5_3_hold STAGE_IN=$(B)/5_2_repair.odb $(call pnr_run,flow/route_hold.tcl),5_3_hold)
 
 $(B)/keys/6_final: $(B)/5_3_hold.odb FORCE
-	$(call content_key,$< flow/finish.tcl flow/stack_cuts.tcl flow/report.tcl scripts/merge_gds.py $(FLOW_COMMON),$(VT_FLAVOURS))
+	$(call content_key,$< flow/finish.tcl flow/stack_cuts.tcl flow/stack_cuts_common.tcl flow/report.tcl scripts/merge_gds.py $(FLOW_COMMON),$(VT_FLAVOURS))
 $(B)/6_final.odb: $(B)/keys/6_final
 	$(call logged,STAGE_IN=$(B)/5_3_hold.odb $(call pnr_run,flow/finish.tcl),6_final)
 
@@ -362,7 +362,7 @@ $(E)/eco_1_hold.odb: $(E)/keys/eco_1_hold
 	$(call logged,$(ECO_PERIODS) VIEW_CORNER=FF BUILD_DIR=$(E) STAGE_OUT=eco_1_hold STAGE_IN=$(E)/eco_1.odb $(call pnr_run,flow/route_hold.tcl),eco_1_hold)
 
 $(E)/keys/6_final: $(E)/eco_1_hold.odb FORCE
-	$(call content_key,$< flow/finish.tcl flow/stack_cuts.tcl flow/report.tcl $(FLOW_COMMON),$(VT_FLAVOURS) $(ECO_PERIODS))
+	$(call content_key,$< flow/finish.tcl flow/stack_cuts.tcl flow/stack_cuts_common.tcl flow/report.tcl $(FLOW_COMMON),$(VT_FLAVOURS) $(ECO_PERIODS))
 $(E)/6_final.odb: $(E)/keys/6_final
 	$(call logged,$(ECO_PERIODS) BUILD_DIR=$(E) STAGE_IN=$(E)/eco_1_hold.odb $(call pnr_run,flow/finish.tcl),eco_final)
 

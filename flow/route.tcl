@@ -23,6 +23,7 @@ report_stage 5_1_global
 repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
+source [file join [file dirname [info script]] stack_clear.tcl]
 global_route -start_incremental
 global_route -end_incremental
 

@@ -10,63 +10,12 @@
 # with both cuts too close loses its V1 level, and the rail keeps its other
 # stacks.
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set cut_layer [[ord::get_db_tech] findLayer V1]
-set clearance [expr {round(0.030 * $dbu)}]
+source [file join [file dirname [info script]] stack_cuts_common.tcl]
 
-# V1 shapes of each master, in its own coordinates
-proc master_cuts {master} {
-  global cut_layer
-  set boxes {}
-  foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq $cut_layer} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-  }
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] eq $cut_layer} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-      }
-    }
-  }
-  return $boxes
-}
-
-# Placed cell V1 shapes by row
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# V1 shapes of the placed cells by row
 set cell_cuts [dict create]
-set master_boxes [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} continue
-  set name [$master getName]
-  if {![dict exists $master_boxes $name]} { dict set master_boxes $name [master_cuts $master] }
-  set boxes [dict get $master_boxes $name]
-  if {![llength $boxes]} continue
-  set bbox [$inst getBBox]
-  set x0 [$bbox xMin]
-  set y0 [$bbox yMin]
-  set width  [$master getWidth]
-  set height [$master getHeight]
-  set orient [$inst getOrient]
-  foreach box $boxes {
-    lassign $box xa ya xb yb
-    if {$orient in {MY R180}} { lassign [list [expr {$width - $xb}] [expr {$width - $xa}]] xa xb }
-    if {$orient in {MX R180}} { lassign [list [expr {$height - $yb}] [expr {$height - $ya}]] ya yb }
-    dict lappend cell_cuts [expr {$y0 / $row_height}] [list [expr {$x0 + $xa}] [expr {$y0 + $ya}] [expr {$x0 + $xb}] [expr {$y0 + $yb}]]
-  }
-}
-
-proc too_close {cut others} {
-  global clearance
-  lassign $cut xa ya xb yb
-  foreach other $others {
-    lassign $other xc yc xd yd
-    set dx [expr {max(0, max($xc - $xb, $xa - $xd))}]
-    set dy [expr {max(0, max($yc - $yb, $ya - $yd))}]
-    if {$dx * $dx + $dy * $dy < $clearance * $clearance} { return 1 }
-  }
-  return 0
+dict for {row entries} [placed_cell_cuts] {
+  foreach entry $entries { dict lappend cell_cuts $row [lindex $entry 0] }
 }
 
 # Single-cut copies of the stacks' V1 arrays
