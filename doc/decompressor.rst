@@ -520,8 +520,8 @@ leaves the context invalid. A header whose verdict came in that cycle or
 earlier keeps its output, whether it is still in the egress buffer or has left
 ``out_*``. Every header in flight writes the valid bit clear, and the younger
 headers forwarding from it see the context invalid. Neither an IR in flight
-nor a first feedback word (section 8) revalidates the context. An invalidation in the
-cycle of a D9 write of the same context wins.
+nor a first feedback word (section 8) revalidates the context. An
+invalidation in the cycle of a D9 write of the same context wins.
 
 ``rst`` empties the pipeline, the divider, the result queue and the egress
 buffer, clears all valid bits and holds ``in_ready`` and ``out_valid`` low.

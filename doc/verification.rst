@@ -308,7 +308,7 @@ M1     Wraparound candidate delivered without its CRC        UO-0 whose SN is 5 
                                                              whose CRC is wrong: dropped, never rebuilt
 M2     Decompressor in NC decodes a UOR-2 on a stale         UOR-2 on an invalidated context: status 2, no    errors
        context                                               rebuilt header
-M3     A late ACK names a newer header after the SN wrapped  ACK with 8 SN bits of an IR sent 301 SN after   loopback
+M3     A late ACK names a newer header after the SN wrapped  ACK with 8 SN bits of an IR sent 301 SN after    loopback
        the feedback width (found in the first version)       the last ACK used: ignored, the IR repeats
                                                              (context 112)
 M4     A decompressor asking for O-mode stays silent in      CONTROL bit 2 set, a context in NC receives a    errors

@@ -12,7 +12,7 @@ ROHC engine: run table
 Every layout run of ``rohc_top`` that decided something is listed below. The
 slacks are the flow's own reports at the slow corner (SS) with OCV and
 uncertainty, at 1085.069 ps (the ECO rounds at 1050.069 ps, round E3
-again at 1050.06 ps with the same figures, and rounds E4 to E8 at 1050.06 ps), and the hold figure is
+again at 1050.06 ps with the same figures, and rounds E4 to E9 at 1050.06 ps), and the hold figure is
 the worse of SS and FF. Overflow is the number of global-route edges over the
 adjusted capacity (from run 7 on, all of them with free tracks left), and DRC
 is the router's count after detailed routing. Area is the standard-cell area
@@ -56,6 +56,8 @@ E7     GDS (ECO)       2       +19.7       0           +10.1     --        0    
 26     GDS             2       +25.6       0           +12.2     --        --     --
 27     GDS             2       +8.3        0           +12.3     12        0      20,529
 E8     GDS (ECO)       2       +19.0       0           +10.1     --        0      --
+28     GDS             2       +7.5        0           +12.2     12        0      20,529
+E9     GDS (ECO)       2       +20.0       0           +10.1     --        0      --
 =====  ==============  ======  ==========  ==========  ========  ========  =====  ============
 
 The records below give the cause and the decision of each run. Sign-off runs
@@ -100,9 +102,9 @@ records.
   recorded in ``studies/offset/shift32.rst``
 * signoff7.rst: the main line's base runs, sign-off run 11 on run 18
   (stopped) and sign-off run 12 on run 19 (drc M4.S.2)
-* run22_27.rst: the protocol fixes, their timing, the root buffer's place
-  for the IR-drop share and the narrowed seed hold (runs 22 to 27), and ECO
-  round E8
+* run22_28.rst: the protocol fixes, their timing, the root buffer's place
+  for the IR-drop share and the narrowed seed hold (runs 22 to 27), ECO
+  round E8, and the stacks kept whole (run 28, round E9)
 * signoff8.rst: ``make signoff`` on both revisions from a clean checkout,
   sign-off runs 13 (run 27) and 14 (round E8), with the M4.S.2 markers traced
   to the SRAM macro's own abstract

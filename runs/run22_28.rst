@@ -1,10 +1,10 @@
 .. ============================================================================
-.. run22_27.rst : protocol fixes, the root buffer and ECO round E8
+.. run22_28.rst : protocol fixes, the grid's stacks and ECO rounds E8, E9
 .. ============================================================================
 
-=====================================================
-Runs 22 to 27, round E8: protocol fixes and the grid
-=====================================================
+=========================================================
+Runs 22 to 28, rounds E8 and E9: protocol fixes and grid
+=========================================================
 
 Runs 22 to 27 lay out the RTL that fixes the protocol faults of the
 decompressor and the compressor found by directed cases at the ports: the
@@ -13,7 +13,8 @@ repairs and seeds, a second STATIC-NACK, feedback in U-mode after an
 INVALIDATE, and the compressor's ACK rules (verification plan, section 6).
 They also take the block's IR-drop share down to 1.5% per rail and narrow
 the decompressor's seed hold to headers with scaled TS bits. Every run is
-``make finish`` at 8 threads. Round E8 is ``make eco`` on run 27.
+``make finish`` at 8 threads. Rounds E8 and E9 are ``make eco`` on runs 27
+and 28.
 
 1 Timing of the bookkeeping (runs 22 to 25)
 ===========================================
@@ -113,3 +114,39 @@ power at TT (mW)            91.5        91.6        --          --          --  
 Runs 24 and 25 were made without the root buffer's move, run 26 and later
 with it. Dashes mark figures that were not read from a run. The full
 sign-off runs on run 27 and round E8 are recorded in ``signoff8.rst``.
+
+5 Stacks kept whole (run 28, round E9)
+======================================
+
+Sign-off run 14 found the revision's VSS drop at 1.519%, against the 1.5%
+share, at a clock leaf buffer beside a VSS stack that had lost its V1
+level: a scan flip-flop's own V1 shapes came within 30 nm of both of its
+cuts, so the finish step left the level out (six such stacks in run 27).
+Before global routing, a cell that cuts off a stack this way now moves by
+the fewest sites that clear every cut, and the placement is legalized again
+(``flow/stack_clear.tcl``). Run 28 is run 27 from the routing stage on:
+
+::
+
+    stack clear: 6 stacks cut off by a cell's V1, 12 cells moved, 0 left after legalizing
+    stack cuts: 973 V1 pairs reduced to one cut, 0 V1 levels left out, beside the cells' own V1
+    6_final: ss setup WNS 7.5 ps TNS 0.0 ps, hold WNS 31.1 ps TNS 0.0 ps
+    6_final: ff setup WNS 277.5 ps TNS 0.0 ps, hold WNS 12.2 ps TNS 0.0 ps
+
+The router reported no violation, and ``make macro-edge-drc`` passes. Round
+E9 on run 28 reaches +20.0 ps at 1050.06 ps and +10.1 ps of hold at FF, and
+touches 767 cells (0.51% of 150,773). The sign-off command's power and IR
+checks give:
+
+==============  ===========================  ===========================
+Layout          VDD                          VSS
+==============  ===========================  ===========================
+run 27          0.99%                        1.47%
+round E8        1.02%                        1.52% (miss)
+run 28          1.01%                        1.41%
+round E9        1.05%                        1.46%
+==============  ===========================  ===========================
+
+The worst VSS point is now a clock leaf buffer at (272.21, 95.58), midway
+between two VSS straps, with every stack whole. Run 28 and round E9 have had
+no full sign-off run.
