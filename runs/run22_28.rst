@@ -148,5 +148,6 @@ round E9        1.05%                        1.46%
 ==============  ===========================  ===========================
 
 The worst VSS point is now a clock leaf buffer at (272.21, 95.58), midway
-between two VSS straps, with every stack whole. Run 28 and round E9 have had
-no full sign-off run.
+between two VSS straps, with every stack whole. Run 28 was judged by
+sign-off run 15 (``signoff8.rst``), and round E9 has had no full sign-off
+run.

@@ -5,19 +5,19 @@ rohc_top,bench_dcp_cycles_per_header,2
 rohc_top,bench_dcp_latency_cycles,7
 rohc_top,bench_rate_cmp_cycles_per_header,2
 rohc_top,bench_rate_dcp_cycles_per_header,3.806
-rohc_top,cell_area_um2,21730.8
+rohc_top,cell_area_um2,21724.6
 rohc_top,core_area_um2,62938.4
 rohc_top,die_area_um2,65170.9
 rohc_top,excepted_endpoints,8
 rohc_top,exceptions,5
-rohc_top,hold_slack_ns,0.009753
+rohc_top,hold_slack_ns,0.007304
 rohc_top,max_delays_ns,11.0851
 rohc_top,period_ns,1.08507
-rohc_top,power_mw,91.2831
-rohc_top,setup_slack_ns,0.017655
+rohc_top,power_mw,91.2832
+rohc_top,setup_slack_ns,0.01559
 rohc_top,synth_cells,129353
 rohc_top,timed_endpoints,127577
-rohc_top,wire_length_um,1.33593e+06
+rohc_top,wire_length_um,1.33568e+06
 rohc_top_eco,bench_cmp_cycles_per_header,2
 rohc_top_eco,bench_cmp_latency_cycles,10
 rohc_top_eco,bench_dcp_cycles_per_header,2

@@ -119,12 +119,38 @@ The clock figures come from ``make clock-report`` and ``make
 eco-clock-report`` at SS. Both runs wrote their figures to
 ``runs/signoff.csv`` with ``--record``.
 
-3 Not run or left open
+3 Base again, sign-off run 15
+=============================
+
+The main line then kept every rail stack whole (run 28, ``run22_28.rst``).
+``make signoff-base SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` and ``make
+base-checks`` in a clean clone of ``1cf97b0`` built run 28 from the RTL and
+judged it:
+
+::
+
+    SIGNOFF PASS rohc_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==============  ==============
+Figure                      Run 27          Run 28
+                            (sign-off 13)   (sign-off 15)
+==========================  ==============  ==============
+setup, func, SS (est.)      +17.7 ps        +15.6 ps
+hold, FF (est.)             +9.8 ps         +7.3 ps
+IR drop VDD, VSS            0.99%, 1.47%    1.01%, 1.41%
+power, TT                   91.3 mW         91.3 mW
+==========================  ==============  ==============
+
+drc passed: the windows that it sampled this time held no macro pin edge, so
+the tool row on M4.S.2 had nothing to judge, and the row stays because the
+markers are in every layout. The project's own checks of the target (make
+base-checks) had not ended when this record was written, so none is claimed
+for run 28. Round E9 was not judged by a full run.
+
+4 Not run or left open
 ======================
 
 The hand-off set of run 27 and round E8 was not read back in the modem-side
-top. The rail stacks that lose their V1 level beside a cell's own V1 remain
-in the flow; moving such a cell by a site before routing, or giving the stack
-a third cut column, would keep the level, and neither was tried. Timing
+top. Timing
 through the SRAM macros was not checked with corner views, which the kit
 does not have.
