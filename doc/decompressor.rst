@@ -505,7 +505,8 @@ holds. Such a context is in U-mode, so it sends a NACK or STATIC-NACK only
 with CONTROL bit 2 set. The header that offers its first word makes the
 context valid in NC with U-mode, level 0 and the seed marked invalid and not
 awaited, so that the row keeps the level raised in D6, and an IR is never
-taken as a continuation of that row (section 7).
+taken as a continuation of that row (section 7). This holds for a header
+that an invalidation reached in flight as well (section 9).
 
 9 Invalidation and reset
 ========================
@@ -519,9 +520,14 @@ with status 2 (section 6, rule 4), and an IR among them passes on its CRC-8 but
 leaves the context invalid. A header whose verdict came in that cycle or
 earlier keeps its output, whether it is still in the egress buffer or has left
 ``out_*``. Every header in flight writes the valid bit clear, and the younger
-headers forwarding from it see the context invalid. Neither an IR in flight
-nor a first feedback word (section 8) revalidates the context. An
-invalidation in the cycle of a D9 write of the same context wins.
+headers forwarding from it see the context invalid, with two exceptions after
+the invalidation cycle: a header that offers its first feedback word (section
+8) writes the context valid in NC, and a header reached by the invalidation
+that finds such a row and does not pass writes it back valid, so that the
+level raised after the invalidation survives every header that was in flight
+at it. An IR in flight never revalidates the context, even where it passes on
+such a row. An invalidation in the cycle of a D9 write of the same context
+wins.
 
 ``rst`` empties the pipeline, the divider, the result queue and the egress
 buffer, clears all valid bits and holds ``in_ready`` and ``out_valid`` low.

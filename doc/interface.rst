@@ -261,8 +261,11 @@ decompressor, section 9.
        dropped with status 2, and an IR among them passes on its CRC-8 but
        leaves the context invalid. A header whose verdict came earlier keeps
        its output, and a header whose result has already left ``dcp_out`` is
-       never reached. No header in flight makes the context valid again. An
-       invalidation in the cycle of a write of the same context wins.
+       never reached. No header in flight makes the context valid again,
+       except in NC with the level of a NACK or STATIC-NACK sent after the
+       invalidation, which every later header keeps until one passes
+       (protocol specification, section 10.2). An invalidation in the cycle
+       of a write of the same context wins.
    * - AXI access against the core reset
      - The core reset is judged in the ``clk`` cycle in which the registers
        take the access. That cycle ends at the ``clk`` edge after the

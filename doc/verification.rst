@@ -118,7 +118,11 @@ errors         CRC failures, repair by wraparound and by previous reference,    
                of three (context 65, section 6). With CONTROL bit 2 set an
                INVALIDATE in O-mode is answered by one STATIC-NACK, and the
                flow is rebuilt (context 66), as is each INVALIDATE of a
-               context in U-mode (context 67, counterexample M4).
+               context in U-mode (context 67, counterexample M4). An
+               INVALIDATE written 0 to 15 cycles before two UO-0 in U-mode,
+               so that it finds none, one or both in flight, is answered by
+               one STATIC-NACK up to a UO-0 over 80 cycles later (context
+               68).
 ts             TS_SCALED seeds in both directions: a random first TS, a          passed
                silence of more than 15 strides, stride changes, and the cases
                of section 3 on timestamps (P5, P8, P12 to P15). 64 contexts

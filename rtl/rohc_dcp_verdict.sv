@@ -355,7 +355,14 @@ module rohc_dcp_verdict
         update.dyn.state    = (state == STATE_FC) ? STATE_SC : STATE_NC;
       end
     end
-    if (killed) begin
+    // A header that an invalidation reached writes the context invalid, so
+    // that no row read before the invalidation comes back. Its row was made
+    // invalid by the invalidation, so a valid row here was made valid after
+    // it by the first word of an older header, and it is kept, as is the
+    // row of a first word sent here: the level raised survives every header
+    // that was in flight at the invalidation. An IR that passes on it still
+    // leaves the context invalid.
+    if (killed && !first_word && !(ctx_valid && !passed)) begin
       update.valid = 1'b0;
     end
   end

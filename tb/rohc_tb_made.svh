@@ -2979,6 +2979,79 @@
     flows[ctx] = flow;
   endtask
 
+  // Context 68 with CONTROL = 7 in U-mode: an INVALIDATE written while two
+  // UO-0 are offered back to back, at each offset from 0 to 15 cycles
+  // between the write's issue and the offer, so that the invalidation finds
+  // none, one or both of them in flight. Three UO-0 follow the write's
+  // response, and one more comes over 80 cycles later. Whichever headers the
+  // invalidation reaches, exactly one STATIC-NACK leaves between it and the
+  // next passing header.
+  task automatic made_invalidated_in_flight();
+    int      ctx;
+    int      first;
+    int      ticket;
+    flow_t   flow;
+    expect_t e;
+    ctx  = 68;
+    flow = made_flow(ctx, 1'b0, 0);
+    forward_feedback = 1'b0;
+    write_register(REG_CONTROL, 32'h7);
+    for (int offset = 0; offset < 16; offset++) begin
+      made_ir(flow, 1'b0);
+      made_send(ctx, flow, TYPE_IR);
+      for (int k = 0; k < 2; k++) begin
+        flow = stepped(flow);
+        made_uo0(flow);
+        made_send(ctx, flow, TYPE_UO0);
+      end
+      drain();
+
+      first  = fb_out_raw.size();
+      ticket = post_write(REG_INVALIDATE, 32'h100 | 32'(ctx));
+      repeat (offset) @(posedge clk);
+      // Each passes or is dropped, as the invalidation finds it
+      for (int k = 0; k < 2; k++) begin
+        flow = stepped(flow);
+        made_uo0(flow);
+        made_send(ctx, flow, TYPE_UO0);
+        e        = dcp_expect.pop_back();
+        e.strict = 1'b0;
+        dcp_expect.push_back(e);
+      end
+      while (axi_completed <= ticket) begin
+        @(posedge aclk);
+      end
+      if (axi_result_response[ticket] != RESP_OKAY) begin
+        fail("INVALIDATE write answered an error");
+      end
+      for (int k = 0; k < 3; k++) begin
+        flow = stepped(flow);
+        made_uo0(flow);
+        made_send_dropped(ctx, flow, STATUS_NO_CTX);
+      end
+      drain();
+      repeat (44) @(posedge clk);
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send_dropped(ctx, flow, STATUS_NO_CTX);
+      drain();
+      if (static_nacks_since(ctx, first) != 1) begin
+        fail($sformatf("ctx %0d: %0d STATIC-NACK between INVALIDATE and the next pass, offset %0d, expected 1",
+                       ctx, static_nacks_since(ctx, first), offset));
+      end
+      flow = stepped(flow);
+    end
+    write_register(REG_CONTROL, 32'h3);
+    forward_feedback = 1'b1;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    flow = stepped(flow);
+    made_uo0(flow);
+    made_send(ctx, flow, TYPE_UO0);
+    drain();
+    flows[ctx] = flow;
+  endtask
+
   // A reseeding IR-DYN, then UOR-2-TS at full rate whose TS bits are all
   // unscaled (extension 3 with Tsc = 0 and four TS octets), each 1 to 50 on
   // from the one before. Each header owns a division, and none needs the

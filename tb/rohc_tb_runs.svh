@@ -1213,6 +1213,7 @@
     made_random_offsets();
     made_refused_nack();
     made_invalidated_o_mode();
+    made_invalidated_in_flight();
 
     // Repairs by the second and third candidates that divide
     made_wrap_seed(241, 0, 1'b0);
