@@ -43,30 +43,50 @@ proc stack_conflicts {} {
   return $found
 }
 
-set conflicts [stack_conflicts]
-set moved 0
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach conflict $conflicts {
-  lassign $conflict cuts owners
-  foreach inst $owners {
-    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} continue
-    lassign [$inst getLocation] x0 y0
-    foreach step {1 -1 2 -2 3 -3 4 -4} {
-      $inst setLocation [expr {$x0 + $step * $site}] $y0
-      set clear 1
-      foreach box [inst_cuts $inst] {
-        foreach cut $cuts {
-          if {[too_close $cut [list $box]]} { set clear 0 }
+# Legalizing can push a moved cell, or a neighbour, back onto a stack, so the
+# search and the legalization repeat until no stack is cut off.
+set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved  0
+set found  0
+set rounds 0
+for {set round 1} {$round <= 4} {incr round} {
+  set conflicts [stack_conflicts]
+  if {![llength $conflicts]} break
+  if {$round == 1} { set found [llength $conflicts] }
+  incr rounds
+  set held {}
+  foreach conflict $conflicts {
+    lassign $conflict cuts owners
+    foreach inst $owners {
+      if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} continue
+      lassign [$inst getLocation] x0 y0
+      foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        $inst setLocation [expr {$x0 + $step * $site}] $y0
+        set clear 1
+        foreach box [inst_cuts $inst] {
+          foreach cut $cuts {
+            if {[too_close $cut [list $box]]} { set clear 0 }
+          }
         }
+        if {$clear} {
+          incr moved
+          lappend held $inst
+          break
+        }
+        $inst setLocation $x0 $y0
       }
-      if {$clear} {
-        incr moved
-        break
-      }
-      $inst setLocation $x0 $y0
     }
   }
+
+  # The moved cells hold their new sites, and legalizing moves the
+  # neighbours that they overlap instead of putting them back.
+  foreach inst $held { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-set left [llength [stack_conflicts]]
-puts "stack clear: [llength $conflicts] stacks cut off by a cell's V1, $moved cells moved, $left left after legalizing"
+set left [stack_conflicts]
+foreach conflict $left {
+  lassign $conflict cuts owners
+  puts "stack clear: stack at [lindex $cuts 0] still cut off by [lmap inst $owners {$inst getName}]"
+}
+puts "stack clear: $found stacks cut off by a cell's V1, $moved cell moves in $rounds rounds, [llength $left] left after legalizing"
