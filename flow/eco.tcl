@@ -62,7 +62,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_cell_moves
+# No buffering: on run 29 the sizing steps reached 19.94 ps of the 20 ps aim,
+# and the buffering step that followed for the last 0.06 ps resized 12,009
+# cells, 9% of the die against the ECO's 5% cap.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 
 # Only new and resized cells may move while they are legalized.
