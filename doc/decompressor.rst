@@ -408,11 +408,18 @@ extension 3 and Tsc = 0, whose TS bits are all unscaled and which therefore
 passes without a seed. A quotient is at the queue head 6 cycles after its
 grant, while the next header of the context reaches D4 3 cycles after a grant
 in D3 and 1 cycle after a grant in D5. The held header enters D4 as its seed
-reaches the queue head (one cycle later behind a redo). The rate run
-measures first outputs up to 17 cycles after acceptance, 13 in
+reaches the queue head (one cycle later behind a redo), so one header waits
+at most 7 cycles there. The second hold costs 2 cycles, 3 after a redo,
+because a header granted in D5 reaches D9 four cycles later and its quotient
+comes six cycles after the grant. A stream of headers that each own a
+division, such as UOR-2 with extension 3 and Tsc = 0, therefore takes more
+than 2 cycles per header even though none of them is held before D4. The
+rate run measures first outputs up to 17 cycles after acceptance, 13 in
 counterexample P16 and 9 in a stream of 12 UOR-2 with unscaled bits behind a
 reseed (2.500 cycles per header), the errors run up to 18, and the pipeline
-model finds 15 (section 12 and the design specification, section 14).
+model finds 15 (section 12 and the design specification, section 14). Since
+every hold stops the whole pipeline, no legal stream gives a first output
+later than 28 cycles after acceptance (design specification, section 6.6).
 Repetitions of an IR or IR-DYN that continue the reference, and every header
 without TS bits other than the UO-0 of the second hold, are never held.
 
@@ -422,13 +429,14 @@ without TS bits other than the UO-0 of the second hold, are never held.
 A header with scaled bits decodes them in D4 against the low k bits of the
 older header's quotient, and its verdict in D5 needs the TS that they give,
 because the CRC covers it. A divider that produces digits by recurrence gives
-the most significant digits first, so the low bits that the decoding needs
-are the last to be known, and no part of the decoding can start earlier. The
+the most significant digits first, so the low bits that the decoding needs are
+the last to be known, and no part of the decoding can start earlier. The
 pipeline model meets the limit of 12 cycles only when a quotient is at the
-queue head at most 4 cycles after its grant (the 6 of this design give 15). A late verdict, taken once the quotient is in,
-cannot hand a decided row to the next header of its context, because the
-winning candidate, the state and the failure count all follow from the CRC,
-so the next header is held instead.
+queue head at most 4 cycles after its grant (the 6 of this design give 15 in
+the model, which leaves out the redo and streams of more than three headers).
+A late verdict, taken once the quotient is in, cannot hand a decided row to
+the next header of its context, because the winning candidate, the state and
+the failure count all follow from the CRC, so the next header is held instead.
 
 Three redesigns were built on copies of the RTL and measured with the bench,
 the pipeline model and a synthesis of ``rohc_dcp`` alone as in section 3.
@@ -598,7 +606,8 @@ streams of its own: contexts interleaved, the design cases, and IR repetitions
 and refreshes followed at once by scaled headers. The bench's rate run, with
 the source always valid and the sink always ready, measures the figures
 below in sign-off's bench check. Every case takes exactly 2 cycles per header
-except the streams that hold a header for a seed (section 7).
+except the streams that hold a header for a seed or hold the write of a
+division's owner (section 7).
 
 ========================  ====================  ==========================
 Stream                    Cycles per header     Note
@@ -611,8 +620,9 @@ other cases               2.000                 P16 up to 13 cycles
 ========================  ====================  ==========================
 
 The latest first output over the run's 979 decompressor headers comes 17
-cycles after acceptance, and over the errors run's 3,300 headers 18 cycles,
-against the limit of 12. With ``+seed=8`` the workload run also meets the case and measures 2.003 cycles per header (two
+cycles after acceptance, and over the errors run's 3,458 headers 18 cycles,
+against the limit of 12. Streams that the bench does not contain can reach up
+to 28 cycles, the bound of the design specification, section 6.6. With ``+seed=8`` the workload run also meets the case and measures 2.003 cycles per header (two
 UO-1 held 4 cycles each), while its default seed measures 2.000.
 
 The results of the synthesis of section 3 are listed below.

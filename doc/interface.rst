@@ -236,10 +236,16 @@ decompressor, section 9.
      - Outcome
    * - Back-to-back headers on one context
      - Each header uses the update of the one before it, taken by forwarding
-       inside the pipeline. The rate stays one header every 2 cycles, except
-       that a decompressor header with scaled TS bits, or a UO-0 behind a
-       header with unscaled TS bits, can be held up to four cycles for a
-       timestamp seed (design specification, section 6.5).
+       inside the pipeline. The rate stays one header every 2 cycles, with
+       two exceptions in the decompressor. A header with scaled TS bits, or
+       a UO-0 behind a header with unscaled TS bits, waits before D4 for a
+       timestamp seed up to 7 cycles (6 behind a division, 7 behind one
+       that is redone). A header that owns a division holds the pipeline
+       before its context write up to 3 cycles, so a stream of such headers
+       (UOR-2 with extension 3 and Tsc = 0) takes 2.500 cycles per header in
+       the bench. The pipeline holds as a whole, so a header can leave up to
+       21 cycles later than its nominal 7 (design specification, section
+       6.6).
    * - Counter write and counter increment in one cycle
      - The write is kept and the increment is lost.
    * - IRQ_STATUS clear and a source event on the same bit in one cycle

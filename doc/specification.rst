@@ -19,10 +19,10 @@ returns the rebuilt header. The payload never passes through the block.
 
 Each direction accepts one header every 2 core cycles, back-to-back headers on
 one context included. The compressor returns its first output beat 10 cycles
-after acceptance and the decompressor 7 cycles after it. A decompressor header
-that waits for a timestamp seed was seen to leave up to 18 cycles after
-acceptance in the bench, and the pipeline model finds 15, over
-the limit of 12. The seed path stays as built, because none of the three
+after acceptance and the decompressor 7 cycles after it. Behind timestamp seeds a
+decompressor header can leave up to 28 cycles after acceptance, over the
+limit of 12, because the whole pipeline holds while a header waits for a
+division (section 6.6). The seed path stays as built, because none of the three
 redesigns built as studies removes every hold at this clock (section 6.5). The block is one
 flat level in ASAP7 with a window depth (``WINDOW_DEPTH``) of 2 and 10 SRAM
 macros. It is laid out at 921.6 MHz,
@@ -249,22 +249,45 @@ the limit of 12 cycles.
 Direction      Stages      Nominal  Worst                                      Limit
 =============  ==========  =======  =========================================  =====
 compressor     C0 to C12   10       10                                         12
-decompressor   D0 to D9    7        18 in the bench, 15 in the model           12
+decompressor   D0 to D9    7        28 (18 in the bench, 15 in the model)      12
 =============  ==========  =======  =========================================  =====
 
 The nominal figures and the rate come from the bench's workload run, which
 prints 2.000 cycles per header and latencies of 10 and 7 cycles. The
 decompressor takes exactly 2 cycles per header on every test case, except on
-streams in which a header that needs a real division is followed within two
-headers of its context by a header that may carry scaled TS bits. The bench's
-rate run then measures 2.045 cycles per header on the dcp_errors case, 2.295
-on its stream of the design cases and 3.806 on its seed stream, and a latest
-first output 17 cycles after acceptance, and its errors run 18 (ROHC engine:
-decompressor, section 12).
-The decompressor's pipeline model finds a first output 15 cycles after
-acceptance and none later, which is over the limit and stands as a miss
-(section 14). These misses follow from the divider's latency
-(section 6.5).
+two kinds of stream. In the first, a header that needs a real division is
+followed within two headers of its context by a header that may carry scaled
+TS bits, which waits before D4 for the quotient. In the second, headers that
+each own a division follow one another, such as UOR-2 with extension 3 and
+Tsc = 0. Such a header is granted in D5 and reaches D9 four cycles later, but
+its quotient comes six cycles after the grant, so the pipeline holds 2 cycles
+before its write. The bench's rate run measures 2.045 cycles per header on
+the dcp_errors case, 2.295 on its stream of the design cases, 3.806 on its
+seed stream and 2.500 on its stream of 12 unscaled UOR-2 behind a reseed, and
+first outputs up to 17 cycles after acceptance. Its errors run gives up to 18
+(ROHC engine: decompressor, section 12).
+
+No legal stream gives a first output later than 28 cycles after acceptance.
+With the output ready, a header leaves 7 cycles after acceptance plus every
+cycle in which the pipeline holds meanwhile. Headers stand two stages apart,
+and every hold falls in phase 1, in which a header passes three positions
+before its beat leaves: in D1, in D3 and in D5. Each hold waits for a
+quotient. The division of the header in D5 is granted in the first cycle of
+that position and its quotient is at the queue head 6 cycles later, or 7
+after a redo, while the divisions of the headers in D7 and D9 were granted
+earlier. One position therefore holds at most 7 cycles, and 7 + 3 x 7 = 28.
+The figure is reached only where three headers of a context in a row each
+wait for the quotient of the header before them and own a division that is
+redone. Only a UO-1-ID with extension 3 that carries unscaled TS bits or a
+new TS_STRIDE both waits and divides, so streams without it leave within 21
+cycles. Because the pipeline holds as a whole, a header of another context,
+or of one never written, is delayed by the same holds.
+
+The decompressor's pipeline model finds 15 cycles, which is below what the
+RTL gives. It runs at most three headers on two contexts, its quotient always
+comes 6 cycles after the grant, so it has no redo, and none of its
+decompressor headers both waits for a seed and owns a division. The misses
+follow from the divider's latency (section 6.5) and stand (section 14).
 
 7 Memories
 ==========
@@ -729,7 +752,8 @@ needs it, that the valid bit follows invalidation, and that the first output
 beat leaves within 12 cycles. The message model and the compressor's pipeline
 model pass. The decompressor's pipeline model fails on latency alone. It
 finds a first output 15 cycles after acceptance: it fails at a limit of 14
-and passes at 15, in a run longer than ``make model`` allows.
+and passes at 15, in a run longer than ``make model`` allows. The RTL gives
+up to 28 (section 6.6), through streams that the model leaves out.
 
 The models found these faults.
 
@@ -754,7 +778,7 @@ The models found these faults.
 - The decompressor's first output leaves late when a header of the UO-1 or
   UOR-2 family waits before D4 for the seed of an older header of its
   context. This stands as a miss against the limit of 12, in the bench
-  (up to 18 cycles) and in the model (15).
+  (up to 18 cycles), in the model (15) and at worst (28, section 6.6).
 - The decompressor's model first counted waited cycles only up to 7, so it
   could show no first output later than 14 cycles. It now counts every
   waited cycle and holds the headers that the RTL holds: a header with
