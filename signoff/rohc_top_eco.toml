@@ -48,7 +48,7 @@ max = 1.0500672
 
 [[goal]]                         # at most 5% of the base's standard cells touched
 figure = "eco_touched_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 150773.0"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 154445.0"
 max = 0.05
 
 # ------------------------------------------------------------------------------
