@@ -12,7 +12,7 @@ ROHC engine: run table
 Every layout run of ``rohc_top`` that decided something is listed below. The
 slacks are the flow's own reports at the slow corner (SS) with OCV and
 uncertainty, at 1085.069 ps (the ECO rounds at 1050.069 ps, round E3
-again at 1050.06 ps with the same figures, and rounds E4 to E9 at 1050.06 ps), and the hold figure is
+again at 1050.06 ps with the same figures, and rounds E4 to E10 at 1050.06 ps), and the hold figure is
 the worse of SS and FF. Overflow is the number of global-route edges over the
 adjusted capacity (from run 7 on, all of them with free tracks left), and DRC
 is the router's count after detailed routing. Area is the standard-cell area
@@ -58,6 +58,8 @@ E7     GDS (ECO)       2       +19.7       0           +10.1     --        0    
 E8     GDS (ECO)       2       +19.0       0           +10.1     --        0      --
 28     GDS             2       +7.5        0           +12.2     12        0      20,529
 E9     GDS (ECO)       2       +20.0       0           +10.1     --        0      --
+29     GDS             2       +15.5       0           +12.1     12        0      20,925
+E10    GDS (ECO)       2       +18.4       0           +10.1     --        0      --
 =====  ==============  ======  ==========  ==========  ========  ========  =====  ============
 
 The records below give the cause and the decision of each run. Sign-off runs
@@ -108,6 +110,8 @@ records.
 * signoff8.rst: ``make signoff`` on both revisions from a clean checkout,
   sign-off runs 13 (run 27) and 14 (round E8), with the M4.S.2 markers traced
   to the SRAM macro's own abstract
+* run29.rst: the STATIC-NACK fix (run 29), cells kept off rail stacks through
+  legalizing, and ECO round E10 without buffering
 
 The seed-path studies of the decompressor, each a patch to the released
 tree, have their records in ``studies/seed/``.
