@@ -42,17 +42,17 @@ at these pins. The top's tree must balance its other sinks to the insertion
 delay at the block's port registers, listed below from the clock report of
 each revision (``make clock-report`` and ``make eco-clock-report``, extracted
 wires, one session for SS and FF and one for TT). The ECO resizes no clock
-cell, so both revisions agree within 0.2 ps.
+cell, so both revisions agree within 0.7 ps.
 
 ========  ======  ============================  ============================
-Clock     Corner  Base (run 27): mean, latest   ECO (round E8): mean, latest
+Clock     Corner  Base (run 29): mean, latest   ECO (round E10): mean, latest
 ========  ======  ============================  ============================
-``clk``   SS      296.7 ps, 307.2 ps            296.8 ps, 307.3 ps
-``clk``   TT      231.3 ps, 239.4 ps            231.4 ps, 239.6 ps
-``clk``   FF      197.4 ps, 205.9 ps            197.5 ps, 206.1 ps
-``aclk``  SS      184.7 ps, 185.2 ps            184.7 ps, 185.2 ps
-``aclk``  TT      142.5 ps, 143.0 ps            142.5 ps, 143.0 ps
-``aclk``  FF      120.5 ps, 120.9 ps            120.5 ps, 120.9 ps
+``clk``   SS      280.3 ps, 294.7 ps            280.4 ps, 295.4 ps
+``clk``   TT      216.4 ps, 229.0 ps            216.5 ps, 229.4 ps
+``clk``   FF      183.3 ps, 195.6 ps            183.4 ps, 195.8 ps
+``aclk``  SS      179.1 ps, 179.9 ps            179.1 ps, 179.9 ps
+``aclk``  TT      138.3 ps, 139.3 ps            138.3 ps, 139.3 ps
+``aclk``  FF      117.3 ps, 118.4 ps            117.3 ps, 118.4 ps
 ========  ======  ============================  ============================
 
 The port budgets count from the mean arrival at the port registers, so the
@@ -211,10 +211,13 @@ to M7. The static IR drop limit is 2% per rail for the block and the modem's
 grid together, of which the block takes 1.5%. The block's analysis feeds
 each M9 strap where the modem's supply straps are taken to cross it, every
 50 um up the die and 16 um wide. At TT on the workload, with 2.5 mW per SRAM
-macro, it gives 0.99% on VDD and 1.47% on VSS for the base (sign-off run 13,
-on run 27) and 1.52% on VSS for the 952.32 MHz revision (sign-off run 14),
-which misses the block's share by 0.02% at one clock buffer. The modem's
-grid must keep its own drop, down to those crossings, under 0.5% (3.5 mV).
+macro, the sign-off command's ir check passes the base (run 29, sign-off run
+16) with 1.06% on VDD and 1.08% on VSS, and the 952.32 MHz revision (round
+E10, sign-off run 17) with 1.10% and 1.11%, each read from the check's
+voltage files. The worst points are a clock leaf buffer at (293.71, 107.73)
+on VDD and an output buffer at (310.26, 153.90) on VSS.
+The modem's grid must keep its own drop, down to those crossings, under
+0.5% (3.5 mV).
 
 No signal of the top may cross the block. Its abstract blocks M1 to M8 over
 the whole outline, because every rail stack lands on M8 and the macro grid
@@ -263,23 +266,24 @@ a typical-corner view only, so paths through it are estimates.
 10 Layout figures
 =================
 
-The figures below come from run 27, the base at 921.6 MHz, from ECO round E8
-on it, and from the sign-off runs on both (sign-off runs 13 and 14 of the run
-records). Slacks depend on paths through the SRAM macros, whose typical view
-stands in for SS and FF, so they are estimates.
+The figures below come from run 29, the base at 921.6 MHz, from ECO round
+E10 on it, and from the sign-off runs on both (sign-off runs 16 and 17 of
+the run records), neither of which reached a verdict. Slacks depend on paths
+through the SRAM macros, whose typical view stands in for SS and FF, so they
+are estimates.
 
 ============================  =================================================
 Figure                        Value
 ============================  =================================================
 Outline                       die 312.66 x 208.44 um, core 308.34 x 204.12 um
-Standard cells                150,851 (fill, tap and decap left out); 150,866
+Standard cells                154,445 (fill, tap and decap left out); 154,462
                               after the ECO
 SRAM macros                   10 fakeram_256x128 in one row along the south edge
 Clock insertion delay         section 2, both revisions
-Worst setup slack (sign-off)  +17.7 ps at 921.6 MHz, +26.1 ps at 1050.06 ps
-Worst hold slack (sign-off)   +9.8 ps (base), +9.9 ps (ECO), at FF
-Static IR drop (sign-off)     0.99% VDD, 1.47% VSS (base); 1.02%, 1.52% (ECO)
-Power at TT, workload         91.3 mW (base); 93.5 mW (ECO)
+Worst setup slack (sign-off)  +25.0 ps at 921.6 MHz, +26.3 ps at 1050.06 ps
+Worst hold slack (sign-off)   +11.4 ps (base), +9.8 ps (ECO), at FF
+Static IR drop (sign-off)     1.06% VDD, 1.08% VSS (base); 1.10%, 1.11% (ECO)
+Power at TT, workload         not read for run 29 (91.3 mW for run 27)
 ============================  =================================================
 
 The sign-off command's slack check passes all 36 items (func and shift, SS,

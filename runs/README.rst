@@ -112,6 +112,9 @@ records.
   to the SRAM macro's own abstract
 * run29.rst: the STATIC-NACK fix (run 29), cells kept off rail stacks through
   legalizing, and ECO round E10 without buffering
+* signoff9.rst: ``make signoff`` on run 29 and round E10 from clean checkouts
+  (sign-off runs 16 and 17, neither ended), the own checks and the hand-off
+  read-back
 
 The seed-path studies of the decompressor, each a patch to the released
 tree, have their records in ``studies/seed/``.

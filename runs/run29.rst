@@ -90,4 +90,5 @@ cells touched               --                  570 (0.37%)
 Synthesis gave about 5,000 cells more than for run 27 on an RTL change of a
 few gates, and its estimate missed the clock by 116 ps before layout, as
 near-identical netlists have done before. The layout meets the clock all the
-same. Both were judged by the full ``make signoff`` (``signoff9.rst``).
+same. Both went to the full ``make signoff``, which reached no verdict in
+the session (``signoff9.rst``).
