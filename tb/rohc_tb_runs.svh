@@ -808,6 +808,8 @@
     int few [$];
     int meet;
     int refused;
+    int depth;
+    logic [31:0] config_value;
 
     for (int c = 0; c < 256; c++) begin
       all.push_back(c);
@@ -815,6 +817,8 @@
       plan_new_flow[c] = 1'b1;
     end
     forward_feedback = 1'b0;
+    read_register(REG_CONFIG, config_value);
+    depth = int'(config_value[7:0]);
     write_register(REG_REFRESH, 32'h0);
     write_register(REG_REPEAT, 32'h11);
     for (logic [11:0] address = REG_CMP_IR; address <= REG_FB_OUT_DROPPED; address += 4) begin
@@ -891,7 +895,10 @@
 
     // An ACK of an SN not in the window trims nothing, and its SN is gone
     // once applied. The SN named is the one that the header after the next
-    // loss will carry, so a later ACK without SN trims nothing either.
+    // loss will carry, so a later ACK without SN trims nothing either. The
+    // entries from before the loss then leave the window one per header, so
+    // the headers stay UOR-2 until the window holds only headers sent after
+    // the loss, which takes WINDOW_DEPTH - 1 headers.
     foreach (all[i]) begin
       plan_words[all[i]].push_back(feedback_word(all[i], ACK_ACK, MODE_NONE, SNW_16, last_sn(all[i]) + 16'd16));
       plan_headers[all[i]].push_back(want(TYPE_UO0, STATE_SO, 1'b1));
@@ -900,8 +907,13 @@
     run_plans(all);
     plan_all(all, 32'h0, 0, want(TYPE_UOR2, STATE_SO, 1'b1, 13));
     run_plans(all);
-    plan_all(all, feedback_word(0, ACK_ACK, MODE_NONE, SNW_NONE, 16'd0), 1, want(TYPE_UOR2, STATE_SO, 1'b1),
-             want(TYPE_UO0, STATE_SO, 1'b1));
+    plan_all(all, feedback_word(0, ACK_ACK, MODE_NONE, SNW_NONE, 16'd0), 1, want(TYPE_UOR2, STATE_SO, 1'b1));
+    foreach (all[i]) begin
+      for (int k = 2; k < depth; k++) begin
+        plan_headers[all[i]].push_back(want(TYPE_UOR2, STATE_SO, 1'b1));
+      end
+      plan_headers[all[i]].push_back(want(TYPE_UO0, STATE_SO, 1'b1));
+    end
     run_plans(all);
 
     // Back to U-mode with REPEAT at 1
