@@ -92,7 +92,12 @@ module rohc_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  rohc_top dut (
+  // ROHC_TB_WINDOW_DEPTH runs the bench at another window depth
+  rohc_top
+`ifdef ROHC_TB_WINDOW_DEPTH
+    #(.WINDOW_DEPTH (`ROHC_TB_WINDOW_DEPTH))
+`endif
+  dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .aclk          (aclk),
