@@ -239,6 +239,19 @@ design, bench, coverage and mutants checks pass on it (``--only`` run at
 commit ``4b4d333``: 98.4% of lines, 97.0% of branches, mutants 26 of 30 and
 19 of 20, as before).
 
+The macro ``ROHC_TB_WINDOW_DEPTH`` builds the bench's instance at another
+window depth. The feedback sweep of the loopback run reads the depth from
+CONFIG, because after a loss a context at depth N sends N - 1 UOR-2 headers
+before its first UO-0. At depths 3 and 8 the loopback, errors, ts,
+static_change, long_ir, resets, axi, workload and stress runs pass on the RTL,
+and the loopback run also passes at depths 4 to 7. The vectors,
+backpressure and rate runs fail at depths 3 and 8 on ``o_mode_ack``,
+``u_ipv4`` and ``u_ipv6``, because the reference model wrote their
+expected compressed headers for depth 2. With those cases written by the
+model at the run's own depth outside the repository, the three runs pass at
+both depths. The workload run measures 2.000 cycles per header in each
+direction and latencies of 10 and 7 cycles at depths 2, 3 and 8.
+
 The workload run on the RTL printed the figures below.
 
 ===========================  ======
