@@ -250,7 +250,8 @@ backpressure and rate runs fail at depths 3 and 8 on ``o_mode_ack``,
 expected compressed headers for depth 2. With those cases written by the
 model at the run's own depth outside the repository, the three runs pass at
 both depths. The workload run measures 2.000 cycles per header in each
-direction and latencies of 10 and 7 cycles at depths 2, 3 and 8.
+direction and latencies of 10 and 7 cycles at depths 2, 3 and 8. These
+runs were made with the bench of commit ``6916049``.
 
 The workload run on the RTL printed the figures below.
 
