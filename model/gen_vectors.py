@@ -25,11 +25,11 @@ WINDOW_DEPTH = 2
 # ----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, record_compressor=True):
+    def __init__(self, name, record_compressor=True, depth=WINDOW_DEPTH):
         self.name = name
         self.record_compressor = record_compressor
         self.config = compressor.Config()
-        self.compressor = compressor.Compressor(WINDOW_DEPTH, self.config)
+        self.compressor = compressor.Compressor(depth, self.config)
         self.decompressor = decompressor.Decompressor(self.config)
         self.cmp_in = []
         self.cmp_out = []
@@ -157,8 +157,8 @@ def pass_headers(case, flow, context):
     case.offer(flow.packet(payload=40), context, count=30)
 
 
-def unidirectional(name, version, seed):
-    case = Case(name)
+def unidirectional(name, version, seed, depth):
+    case = Case(name, depth=depth)
     rng = random.Random(seed)
     plans = [
         dict(context=0, large=0, cid=0, flow=flows.Flow(seed + 1, version)),
@@ -202,8 +202,8 @@ def unidirectional(name, version, seed):
     return case
 
 
-def o_mode():
-    case = Case("o_mode")
+def o_mode(depth):
+    case = Case("o_mode", depth=depth)
     flow = flows.Flow(41, 4)
     context = 3
 
@@ -237,8 +237,8 @@ def o_mode():
     return case
 
 
-def o_mode_ack():
-    case = Case("o_mode_ack")
+def o_mode_ack(depth):
+    case = Case("o_mode_ack", depth=depth)
     flow = flows.Flow(613, 4, sn=0xF0E0)
     context = 113
 
@@ -295,8 +295,8 @@ def o_mode_ack():
     return case
 
 
-def ts_seed():
-    case = Case("ts_seed")
+def ts_seed(depth):
+    case = Case("ts_seed", depth=depth)
     flow = flows.Flow(77, 4, ts=random.Random(5).getrandbits(32))
     context = 9
     case.offer(flow.packet(), context, new_flow=1)
@@ -332,8 +332,8 @@ def ts_seed():
     return case
 
 
-def static_change():
-    case = Case("static_change")
+def static_change(depth):
+    case = Case("static_change", depth=depth)
     flow4 = flows.Flow(91, 4)
     flow6 = flows.Flow(92, 6)
     plans = [(flow4, 4, 0, 4), (flow6, 6, 1, 600)]
@@ -351,8 +351,8 @@ def static_change():
     return case
 
 
-def long_ir():
-    case = Case("long_ir")
+def long_ir(depth):
+    case = Case("long_ir", depth=depth)
     strides = [(100, 30), (3000, 31), (30000, 32)]
     active = []
     for stride, context in strides:
@@ -371,8 +371,8 @@ def long_ir():
     return case
 
 
-def dcp_errors():
-    case = Case("dcp_errors", record_compressor=False)
+def dcp_errors(depth):
+    case = Case("dcp_errors", record_compressor=False, depth=depth)
 
     # Losses, a burst longer than the window, wraparound and bit errors
     flow = flows.Flow(501, 4)
@@ -516,8 +516,8 @@ def dcp_errors():
 
 
 CASES = {
-    "u_ipv4": lambda: unidirectional("u_ipv4", 4, 1000),
-    "u_ipv6": lambda: unidirectional("u_ipv6", 6, 2000),
+    "u_ipv4": lambda depth: unidirectional("u_ipv4", 4, 1000, depth),
+    "u_ipv6": lambda depth: unidirectional("u_ipv6", 6, 2000, depth),
     "o_mode": o_mode,
     "o_mode_ack": o_mode_ack,
     "ts_seed": ts_seed,
@@ -527,11 +527,11 @@ CASES = {
 }
 
 
-def generate(folder):
+def generate(folder, depth=WINDOW_DEPTH):
     os.makedirs(folder, exist_ok=True)
     summary = {}
     for name, build in CASES.items():
-        summary[name] = build().write(folder)
+        summary[name] = build(depth).write(folder)
     with open(os.path.join(folder, "index.txt"), "w") as handle:
         for name in sorted(CASES):
             handle.write(name + "\n")
@@ -543,15 +543,17 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--depth", type=int, default=WINDOW_DEPTH, choices=range(2, 9),
+                        metavar="N", help="window depth of the compressor, 2 to 8")
     arguments = parser.parse_args()
     if not arguments.check:
-        summary = generate(arguments.out)
+        summary = generate(arguments.out, arguments.depth)
         for name, counts in summary.items():
             print("%-14s cmp_in %3d cmp_out %3d dcp_in %3d dcp_out %3d fb_in %2d fb_out %2d"
                   % ((name,) + tuple(counts)))
         return 0
     with tempfile.TemporaryDirectory() as scratch:
-        generate(scratch)
+        generate(scratch, arguments.depth)
         expected = sorted(os.listdir(scratch))
         present = sorted(name for name in os.listdir(arguments.out)
                          if name.endswith(".hex") or name == "index.txt")
