@@ -393,6 +393,7 @@ module rohc_tb;
   // ==========================================================================
 
   string  test_name;
+  string  cases_folder;
   int     error_print_limit;
   bit     verbose;
   bit     known_misses;
@@ -2183,6 +2184,8 @@ module rohc_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "vectors";
     end
+    cases_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_folder));
     clear_state();
     clear_statistics();
     set_defaults();

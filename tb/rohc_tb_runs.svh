@@ -257,13 +257,13 @@
   endfunction
 
   // ==========================================================================
-  // vectors: every case of tests/cases through both directions
+  // vectors: every case of tests/cases (+cases) through both directions
   // ==========================================================================
 
   function automatic void read_case_index(ref string names [$]);
     int    fd;
     string name;
-    fd = $fopen("tests/cases/index.txt", "r");
+    fd = $fopen({cases_folder, "/index.txt"}, "r");
     if (fd == 0) begin
       return;
     end
@@ -317,7 +317,7 @@
     string base;
     logic [543:0] fb_got [$];
 
-    base = {"tests/cases/", name};
+    base = {cases_folder, "/", name};
     vector_count[0] = '0;
     $readmemh({base, ".count.hex"}, vector_count);
     {n_cmp_in, n_cmp_out, n_dcp_in, n_dcp_out, n_fb_in, n_fb_out} =
@@ -433,7 +433,7 @@
     end
     read_case_index(names);
     if (names.size() == 0) begin
-      fail("no test vectors: tests/cases/index.txt is missing or empty");
+      fail($sformatf("no test vectors: %s/index.txt is missing or empty", cases_folder));
       return;
     end
     foreach (names[i]) begin
@@ -2277,7 +2277,7 @@
     forward_feedback = 1'b0;
     read_case_index(names);
     if (names.size() == 0) begin
-      fail("no test vectors: tests/cases/index.txt is missing or empty");
+      fail($sformatf("no test vectors: %s/index.txt is missing or empty", cases_folder));
     end
     foreach (names[i]) begin
       clear_spacing();

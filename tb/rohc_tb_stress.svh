@@ -3,7 +3,7 @@
 // ============================================================================
 
   // ==========================================================================
-  // stress: streams of tests/cases/stress on the decompressor
+  // stress: streams of tests/cases/stress (+cases) on the decompressor
   // ==========================================================================
 
   typedef struct {
@@ -140,7 +140,7 @@
     string name;
     string mark;
     int    streams;
-    folder = "tests/cases/stress";
+    folder = {cases_folder, "/stress"};
     void'($value$plusargs("stress_folder=%s", folder));
     loopback              = 1'b0;
     forward_feedback      = 1'b0;
