@@ -36,3 +36,9 @@ export SIM_BENCH_FOUR
 SIM_BENCH_START = $(SIM) sim --top rohc_tb --timescale 1ns/1ps --threads 2 --build-threads 2 $(SIM_BENCH_RTL) --two-state-module rohc_top --two-state=random:
 
 export SIM_BENCH_START
+
+# The window depth that the caller appends builds the bench's instance at
+# that depth (ROHC_TB_WINDOW_DEPTH).
+SIM_BENCH_DEPTH = +define+ROHC_TB_WINDOW_DEPTH=
+
+export SIM_BENCH_DEPTH
