@@ -45,7 +45,7 @@ export SYNTH_DIR := $(B)/synth
 
 .PHONY: macro-edge-drc macro-edge-drc-bad eco-macro-edge-drc signoff-base signoff-eco base-checks macro-hold eco eco-checks eco-scan-shift eco-xcheck-netlist eco-clock-report eco-vt-share eco-touch eco-equiv eco-views eco-signoff picture congestion-picture signoff ci ci-function xcheck xcheck-netlist xcheck-bad vt-share random-start all synth floorplan place cts route finish views ci-flow signoff-early \
         check-floorplan check-floorplan-bad check-constraints clock-report \
-        equiv-synth equiv-placed scan-shift scan-shift-final scan-shift-bad model vectors stress-vectors clean FORCE
+        equiv-synth equiv-placed scan-shift scan-shift-final scan-shift-bad model vectors stress-vectors depth-sweep clean FORCE
 
 all: finish views
 
@@ -323,6 +323,21 @@ seed-study-%: studies/seed/%.patch
 SEEDS ?= 20
 bench-seeds:
 	scripts/bench_figures.sh --seeds $(SEEDS) --build $(BUILD)/bench_seeds
+
+# Every bench run at each window depth of DEPTHS, with the cases written by
+# the model at that depth. A run without a pass line counts as failed.
+DEPTHS     ?= 3 8
+BENCH_RUNS := vectors loopback errors ts static_change long_ir backpressure resets axi workload rate stress
+depth-sweep:
+	@failed=""; \
+	for depth in $(DEPTHS); do \
+	  rm -rf $(BUILD)/depth_$$depth; \
+	  scripts/bench_figures.sh --depth $$depth --build $(BUILD)/depth_$$depth; \
+	  for run in $(BENCH_RUNS); do \
+	    grep -q "^$$run: BENCH PASS" $(BUILD)/depth_$$depth/figures.txt 2>/dev/null || failed="$$failed depth_$$depth/$$run"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make depth-sweep failed in:$$failed"; exit 1; fi
 
 # The rate and errors runs in four states, on the RTL and on a patched copy
 four-state-misses:

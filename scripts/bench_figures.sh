@@ -19,6 +19,7 @@ runs="rate errors"
 known=1
 seeds=1
 starts=""
+depth=""
 simulate="${SIM_BENCH:-}"
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -30,6 +31,7 @@ while [ $# -gt 0 ]; do
     --seeds) seeds="${2:?}"; runs="vectors loopback errors ts static_change long_ir backpressure resets axi workload rate stress"; known=0; shift 2 ;;
     --four-state) runs="rate errors"; known=0; simulate="${SIM_BENCH_FOUR:-}"; shift ;;
     --random-start) starts="${2:?}"; runs="rate errors"; known=0; simulate="${SIM_BENCH_START:-}"; shift 2 ;;
+    --depth) depth="${2:?}"; runs="vectors loopback errors ts static_change long_ir backpressure resets axi workload rate stress"; known=0; shift 2 ;;
     *)       fail "unknown argument $1" ;;
   esac
 done
@@ -67,6 +69,18 @@ for path in bench["inc"]:
     print("+incdir+" + os.path.join(tree, path))
 EOF
 
+# Cases and instance at another window depth. The stress streams go to the
+# decompressor alone, which does not depend on the window depth, so they
+# stay the committed ones.
+cases=""
+if [ -n "$depth" ]; then
+  [ -n "${SIM_BENCH_DEPTH:-}" ] || fail "no window depth option (SIM_BENCH_DEPTH, tools/sim.mk)"
+  python3 "$tree/model/gen_vectors.py" --depth "$depth" --out "$build/cases" > "$build/cases.log" 2>&1 ||
+    fail "cannot write the cases at window depth $depth"
+  simulate="$simulate $SIM_BENCH_DEPTH$depth"
+  cases="+cases=$build/cases +stress_folder=$tree/tests/cases/stress"
+fi
+
 # Runs
 status=0
 summary="$build/figures.txt"
@@ -78,6 +92,7 @@ for seed in $(seq 1 "$rounds"); do
 for run in $runs; do
   log="$build/$run.log"
   plusargs="+test=$run"
+  [ -n "$cases" ] && plusargs="$plusargs $cases"
   command="$simulate"
   label="seed $seed"
   if [ -n "$starts" ]; then
