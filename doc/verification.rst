@@ -240,18 +240,35 @@ commit ``4b4d333``: 98.4% of lines, 97.0% of branches, mutants 26 of 30 and
 19 of 20, as before).
 
 The macro ``ROHC_TB_WINDOW_DEPTH`` builds the bench's instance at another
-window depth. The feedback sweep of the loopback run reads the depth from
-CONFIG, because after a loss a context at depth N sends N - 1 UOR-2 headers
-before its first UO-0. At depths 3 and 8 the loopback, errors, ts,
-static_change, long_ir, resets, axi, workload and stress runs pass on the RTL,
-and the loopback run also passes at depths 4 to 7. The vectors,
-backpressure and rate runs fail at depths 3 and 8 on ``o_mode_ack``,
-``u_ipv4`` and ``u_ipv6``, because the reference model wrote their
-expected compressed headers for depth 2. With those cases written by the
-model at the run's own depth outside the repository, the three runs pass at
-both depths. The workload run measures 2.000 cycles per header in each
-direction and latencies of 10 and 7 cycles at depths 2, 3 and 8. These
-runs were made with the bench of commit ``6916049``.
+window depth, and ``+cases=DIR`` reads the cases from a folder other than
+``tests/cases/``. The reference model writes the cases at depth N with
+``--depth N``. Only ``o_mode_ack``, ``u_ipv4`` and ``u_ipv6`` change with the
+depth, because the compressor sizes their LSB fields against a longer
+window. The stress streams go to the decompressor alone, which does not
+depend on the depth, so every depth runs the committed ones. The feedback
+sweep of the loopback run reads the depth from CONFIG, because after a loss
+a context at depth N sends N - 1 UOR-2 headers before its first UO-0.
+
+``make depth-sweep`` writes the cases at each depth of ``DEPTHS`` (3 and 8
+by default) and runs all twelve runs on the RTL at that depth. At commit
+``093737e`` the default sweep passes all 24 runs, and the sweep with
+``DEPTHS="2 3 4 5 6 7 8"`` gave the results below, with the rate and
+latency of its workload runs.
+
+=====  ===========  =================  ================
+Depth  Runs passed  Cycles per header  Latency (cycles)
+                    (cmp, dcp)         (cmp, dcp)
+=====  ===========  =================  ================
+2      12 of 12     2.000, 2.000       10, 7
+3      12 of 12     2.000, 2.000       10, 7
+4      12 of 12     2.000, 2.000       10, 7
+5      12 of 12     2.000, 2.000       10, 7
+6      12 of 12     2.000, 2.000       10, 7
+7      12 of 12     2.000, 2.000       10, 7
+8      12 of 12     2.000, 2.000       10, 7
+=====  ===========  =================  ================
+
+Sign-off, coverage and mutants judge depth 2 only.
 
 The workload run on the RTL printed the figures below.
 
