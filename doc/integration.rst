@@ -212,8 +212,8 @@ grid together, of which the block takes 1.5%. The block's analysis feeds
 each M9 strap where the modem's supply straps are taken to cross it, every
 50 um up the die and 16 um wide. At TT on the workload, with 2.5 mW per SRAM
 macro, the sign-off command's ir check passes the base (run 29, sign-off run
-16) with 1.06% on VDD and 1.08% on VSS, and the 952.32 MHz revision (round
-E10, sign-off run 17) with 1.10% and 1.11%, each read from the check's
+18) with 1.06% on VDD and 1.08% on VSS, and the 952.32 MHz revision (round
+E10, sign-off run 19) with 1.10% and 1.11%, each read from the check's
 voltage files. The worst points are a clock leaf buffer at (293.71, 107.73)
 on VDD and an output buffer at (310.26, 153.90) on VSS.
 The modem's grid must keep its own drop, down to those crossings, under
@@ -267,8 +267,8 @@ a typical-corner view only, so paths through it are estimates.
 =================
 
 The figures below come from run 29, the base at 921.6 MHz, from ECO round
-E10 on it, and from the sign-off runs on both (sign-off runs 16 and 17 of
-the run records), neither of which reached a verdict. Slacks depend on paths
+E10 on it, and from the sign-off runs on both (sign-off runs 18 and 19 of
+the run records), which both end in SIGNOFF PASS. Slacks depend on paths
 through the SRAM macros, whose typical view stands in for SS and FF, so they
 are estimates.
 
@@ -283,7 +283,7 @@ Clock insertion delay         section 2, both revisions
 Worst setup slack (sign-off)  +25.0 ps at 921.6 MHz, +26.3 ps at 1050.06 ps
 Worst hold slack (sign-off)   +11.4 ps (base), +9.8 ps (ECO), at FF
 Static IR drop (sign-off)     1.06% VDD, 1.08% VSS (base); 1.10%, 1.11% (ECO)
-Power at TT, workload         not read for run 29 (91.3 mW for run 27)
+Power at TT, workload         91.28 mW (base), 93.52 mW (ECO, at 1050.06 ps)
 ============================  =================================================
 
 The sign-off command's slack check passes all 36 items (func and shift, SS,

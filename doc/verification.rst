@@ -444,9 +444,9 @@ stride, seed and valid bit, the output queue and the second beat of a long IR.
 =================
 
 The checks below complete the plan. Sign-off runs the first four, and the
-project's own scripts the rest. Layout run 27 is the current base, and ECO
-round E8 on it the 952.32 MHz revision, both judged by ``make signoff`` in a
-clean checkout of commit 44c9d7a (sign-off runs 13 and 14).
+project's own scripts the rest. Layout run 29 is the current base, and ECO
+round E10 on it the 952.32 MHz revision, both judged by ``make signoff`` in a
+clean checkout of commit 11d905b (sign-off runs 18 and 19).
 
 .. list-table::
    :header-rows: 1
@@ -459,46 +459,46 @@ clean checkout of commit 44c9d7a (sign-off runs 13 and 14).
      - every run of section 2 ends with BENCH PASS
      - passed, in sign-off's bench check with the workload figures above
        (16 of 16 items, the rate run's worst decompressor stream at 3.806
-       cycles per header, sign-off runs 13 and 14), and in CI at the main
+       cycles per header, sign-off runs 18 and 19), and in CI at the main
        line's head
    * - gate-level simulation
      - every run passes on the synthesized and on the final netlist, from
        three random start states and from all ones, for the base and for the
        ECO database
-     - passed: 24 of 24 items on run 27 (sign-off run 13) and 24 of 24 on
-       round E8 (sign-off run 14)
+     - passed: 24 of 24 items on run 29 (sign-off run 18) and 24 of 24 on
+       round E10 (sign-off run 19)
    * - coverage
      - all runs together reach 90% of lines and of branches
-     - passed: 98.3% of lines and 97.1% of branches (sign-off runs 13 and
-       14)
+     - passed: 98.4% of lines and 97.2% of branches (sign-off runs 18 and
+       19)
    * - mutants
      - 26 of 30 mutants over all modules and 14 of 20 in control logic make
        some run fail or hang, and every run passes without one
-     - passed: 27 of 30 and 20 of 20 (``--only mutants`` at commit
-       23cf10f). The three survivors, all in the compressor, change no
-       output that any input can reach (table below).
+     - passed: 27 of 30 and 20 of 20 (sign-off runs 18 and 19). The three
+       survivors, all in the compressor, change no output that any input
+       can reach at window depth 2 (table below).
    * - scan shift simulation
      - each of the 16 chains, on the stitched netlist at 10 ns with
        ``scan_en`` at 1, returns a walking one and an alternating pattern
        after its length, inverted at every SDFHx1 stage
-     - passed on run 27's placed and routed netlists and on round E8's
-       routed netlist, all 16 chains (``make signoff`` at commit 44c9d7a)
+     - passed on run 29's placed and routed netlists and on round E10's
+       routed netlist, all 16 chains (``make signoff`` at commit 11d905b)
    * - four-state reset simulation
      - from an all-unknown start, with both resets asserted for 4 cycles of
        each clock, no valid, ready, response or interrupt output is unknown
        after release, on RTL and the final netlist
-     - passed on the RTL and on the routed netlists of run 27 and round E8
-       (``make signoff`` at commit 44c9d7a)
+     - passed on the RTL and on the routed netlists of run 29 and round E10
+       (``make signoff`` at commit 11d905b)
    * - equivalence
      - the placed and the final netlist are proved equal to the RTL in
        functional mode (``scan_en`` at 0), with the macros compared at their
        pins
-     - proved on run 27's final netlist by sign-off's equiv check (6 of 6
-       items, sign-off run 13), and on round E8's netlist by the equivalence
-       tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 14)
+     - proved on run 29's final netlist by sign-off's equiv check (6 of 6
+       items, sign-off run 18), and on round E10's netlist by the equivalence
+       tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 19)
 
-The three survivors change nothing that any input can reach, so no bench
-run can catch them. Sign-off's proof cannot show this, because it leaves
+At window depth 2 the three survivors change nothing that any input can
+reach, so no bench run at that depth can catch them. Sign-off's proof cannot show this, because it leaves
 the data read from the context macros free, while
 every valid window entry that the compressor reads was written by the
 compressor itself in the same TS_SCALED epoch. They stand as known weaknesses

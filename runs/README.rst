@@ -115,6 +115,9 @@ records.
 * signoff9.rst: ``make signoff`` on run 29 and round E10 from clean checkouts
   (sign-off runs 16 and 17, neither ended), the own checks and the hand-off
   read-back
+* signoff10.rst: ``make signoff`` on run 29 and round E10 alone from a clean
+  checkout (sign-off runs 18 and 19, both SIGNOFF PASS), the own checks, the
+  drc sample and the hand-off read-back
 
 The seed-path studies of the decompressor, each a patch to the released
 tree, have their records in ``studies/seed/``.
