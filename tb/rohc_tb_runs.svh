@@ -1294,6 +1294,76 @@
   // ts: random first TS, silence, stride changes
   // ==========================================================================
 
+  // Octets of the TS field in the extension 3 of a UOR-2-ID, 0 for any other
+  // packet. The context must use one large-CID octet.
+  function automatic int id_ts_octets(packet_t p);
+    logic [7:0] second;
+    logic [7:0] flags;
+    logic [7:0] first;
+    int         at;
+    second = packet_byte(p, 2);
+    flags  = packet_byte(p, 4);
+    if (p.side0[26:24] != TYPE_UOR2 || !p.side0[27] || second[7]) begin
+      return 0;
+    end
+    if (flags[7:6] != 2'b11 || !flags[4]) begin
+      return 0;
+    end
+    at    = flags[5] ? 6 : 5;
+    first = packet_byte(p, at);
+    return !first[7] ? 1 : !first[6] ? 2 : !first[5] ? 3 : 4;
+  endfunction
+
+  // Context 56, class B, steps 15 strides a header with the IP-ID offset
+  // moving by one, so every header leaves as UOR-2-ID with extension 3.
+  // The distance to the oldest entry reaches 15 times the window depth, and
+  // only above 96 (depth 7 and more) does the TS field need two octets.
+  task automatic ts_wide_field();
+    int          ctx;
+    int          depth;
+    int          wide;
+    int          octets;
+    logic [31:0] config_value;
+    ctx           = 56;
+    flows[ctx]    = default_flow(ctx);
+    flows[ctx].ts = 32'd1_000_000;
+    warm({ctx}, 20);
+    read_register(REG_CONFIG, config_value);
+    depth = int'(config_value[7:0]);
+
+    captured.delete();
+    capture_context = ctx;
+    for (int i = 0; i < 12; i++) begin
+      flows[ctx].ts    = flows[ctx].ts + 32'd14 * flows[ctx].ts_stride;
+      flows[ctx].ip_id = flows[ctx].ip_id + 16'd1;
+      offer(ctx);
+    end
+    drain();
+    capture_context = -1;
+
+    wide = 0;
+    foreach (captured[i]) begin
+      octets = id_ts_octets(captured[i]);
+      if (octets == 0) begin
+        fail($sformatf("ctx %0d: header %0d of the 15-stride steps left as %s", ctx, i,
+                       codec::cmp_out_side_text(captured[i].side0)));
+      end
+      wide += octets == 2;
+    end
+    if (depth >= 7 && (captured.size() != 12 || id_ts_octets(captured[$]) != 2)) begin
+      fail($sformatf("ctx %0d: no two-octet TS field at the end of the 15-stride steps at window depth %0d",
+                     ctx, depth));
+    end
+    if (depth < 7) begin
+      if (wide > 0) begin
+        fail($sformatf("ctx %0d: %0d two-octet TS fields at window depth %0d", ctx, wide, depth));
+      end
+      note($sformatf("ctx %0d: a two-octet TS field needs window depth 7, this one is %0d", ctx, depth));
+    end
+    offer_many(ctx, 12);
+    drain();
+  endtask
+
   task automatic run_ts();
     int contexts [$];
     int seeded [$];
@@ -1371,6 +1441,8 @@
     if (cmp_types[TYPE_UOR2] == 0) begin
       fail("no UOR-2 after SN jumps");
     end
+
+    ts_wide_field();
 
     // Seeds of TS values and strides of every size: each stride change
     // reseeds, and the TS jumps that follow send scaled bits that the
