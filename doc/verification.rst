@@ -125,7 +125,11 @@ errors         CRC failures, repair by wraparound and by previous reference,    
                68).
 ts             TS_SCALED seeds in both directions: a random first TS, a          passed
                silence of more than 15 strides, stride changes, and the cases
-               of section 3 on timestamps (P5, P8, P12 to P15). 64 contexts
+               of section 3 on timestamps (P5, P8, P12 to P15). Context 56
+               steps 15 strides a header with its IP-ID offset moving by
+               one, so each header leaves as UOR-2-ID with extension 3, and
+               the TS field must take two octets at window depths 7 and 8
+               and one octet below (section 5). 64 contexts
                are then reseeded three times with strides of 1 to 65535 and
                followed by TS jumps of 1 to 14 strides.
 static_change  Changes of PT, TOS and TTL in mid-flow in both directions,        passed
@@ -516,14 +520,18 @@ Module                Line  Change                    Why no input reaches it
                                                       window and a context without TS_STRIDE sends
                                                       only IR and IR-DYN. This holds at every
                                                       depth.
-``rohc_cmp_tspatch``  36    case item ``3'd3`` read   It changes only TS fields of two or more
-                            as ``3'd2``               octets in extension 3, which need a
-                                                      TS_SCALED distance above 96 to a valid
-                                                      entry. Rule 2 moves TS_SCALED by at most 15
-                                                      a header, so a window of depth 2 holds
-                                                      distances of at most 30, kts is at most 6
-                                                      and each TS field of extension 3 has one
-                                                      octet.
+``rohc_cmp_tspatch``  36    case item ``3'd3`` read   It changes only TS fields of two or three
+                            as ``3'd2``               octets in extension 3. In the netlist a
+                                                      two-octet field takes the bits of the
+                                                      three-octet item and a three-octet field
+                                                      none. Two octets need a TS_SCALED distance
+                                                      above 96 to a valid entry (after UOR-2-ID,
+                                                      which has no base TS bits). Rule 2 moves
+                                                      TS_SCALED by at most 15 a header, so a
+                                                      window of depth N holds distances of at
+                                                      most 15 N. At depth 2 that is 30, kts is
+                                                      at most 6 and each TS field of extension 3
+                                                      has one octet. Depths 7 and 8 reach it.
 ``rohc_cmp_divider``  77    ``stage_bits[53]`` (bit   The bit is quotient bit 29, so whenever that
                             21 of stage 5) stuck at   bit is 0 the mutant adds 2^29 to the
                             1                         TS_SCALED of a reseed and of every window
@@ -542,8 +550,26 @@ strides apart on every context of ``u_ipv4`` and ``u_ipv6``, and 15 and then
 16 strides in ``ts_seed``. The last two of the three headers are 15 and 30
 TS_SCALED away from the window entries, and on IPv4 contexts they leave as
 UOR-2-TS with extension 3 and a one-octet TS field. The step of 16 strides
-reseeds. Each of the three mutants, applied by hand to a copy of the RTL,
-passes all twelve runs.
+reseeds.
+
+Each of the three mutants was applied by hand to a copy of the RTL and
+bench of commit ``e2b0838`` and run at depths 2 to 8 with cases written at
+each depth (``scripts/bench_figures.sh --tree COPY --depth N``). The results
+are listed below. The unchanged RTL passes all 84 runs.
+
+====================  =============  ===========  ===========================================
+Module                Depths 2 to 6  Depths 7, 8  First error at depths 7 and 8
+====================  =============  ===========  ===========================================
+``rohc_cmp_wlsb``     12 of 12       12 of 12
+``rohc_cmp_tspatch``  12 of 12       11 of 12     ts run: header not rebuilt on a lossless
+                                                  channel for ctx 56 tag 640, a UOR-2-ID of
+                                                  7 bytes with a two-octet TS field
+``rohc_cmp_divider``  12 of 12       12 of 12
+====================  =============  ===========  ===========================================
+
+The ts run's case on context 56 reaches the ``rohc_cmp_tspatch`` mutant
+from depth 7 and prints a note at lower depths. Sign-off's mutants check
+runs at depth 2, so all three still survive it.
 
 The mutant ``'stride == 16'd0'`` stuck at 0 in the logic of ``final_known``
 in ``rohc_dcp_verdict`` (line 186) leaves the TS_SCALED of a header with
