@@ -37,12 +37,11 @@ columns below give each result.
 The testbench has the twelve runs below, selected by ``+test=NAME``. Each ends
 with ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and applies the periods
 that it is given. All runs together must stay under 40 seconds, because
-sign-off repeats them for every netlist and mutant. On the RTL the eleven
-runs take 101,000 cycles and 3.9 s of simulation together, compilation aside,
-of which the loopback run takes 33,000 cycles and 1.4 s. The stress run,
-added after them, takes 21,829 to 21,845 cycles with bench seeds 1 to 3 and
-under 2.2 s with its compilation. In sign-off's bench check the twelve runs
-take 2.9 s of simulation (``rtl_simulation_s``).
+sign-off repeats them for every netlist and mutant. On the RTL at commit
+``a1c672c`` (``make depth-sweep DEPTHS=2``) the eleven runs take 119,668
+cycles together, of which the loopback run takes 34,810, and the stress run
+takes 27,092. In sign-off's bench check the twelve runs take 1.7 s of
+simulation (``rtl_simulation_s``, sign-off run 18).
 
 =============  ================================================================  ========
 Run            Checks                                                            Status
