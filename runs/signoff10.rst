@@ -157,3 +157,13 @@ SS      +4.3      0.0       +1.0            -0.7
 TT      +2.9      0.0       +0.8            -0.4
 FF      +2.2      0.0       +0.5            -0.5
 ======  ========  ========  ==============  ================
+
+6 The head's bench on the same netlists
+=======================================
+
+The commits after ``11d905b`` change the bench (the window-depth sweep and a
+ts case for depths 7 and 8) and no design file. At commit ``8fc7376``, in
+the same clone and on the same layouts, ``signoff run ... --only gatesim``
+passed 24 of 24 items on the base and 24 of 24 on the revision, and CI's
+lock, design, bench, coverage and mutants checks passed at ``2435afd`` (bench
+16 of 16, mutants 27 of 30 and 20 of 20).
