@@ -77,6 +77,7 @@ module rohc_dcp
     logic        dirty;
     logic        static_dirty;
     logic        seed_pending;
+    logic        ipv6;
   } late_t;
 
   // Result of one header from D5 to D6
@@ -437,7 +438,9 @@ module rohc_dcp
   seed_t       s3_seed;
   seed_t       s3_seed_held;
   logic        s3_seed_request;
-  logic        s3_unscaled;
+  logic        s3_scaled_a;
+  logic        s3_scaled_b;
+  logic        s3_inferred_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -467,7 +470,9 @@ module rohc_dcp
     s3_parse              <= parse_d2;
     s3_total              <= total_d2;
     s3_seed_held          <= seed_d2;
-    s3_unscaled           <= ing_scan.unscaled;
+    s3_scaled_a           <= ing_scan.scaled_a;
+    s3_scaled_b           <= ing_scan.scaled_b;
+    s3_inferred_b         <= ing_scan.inferred_b;
 
     // Context matches with the stages as they are after this advance
     s3_same5              <= s4_valid && (s4_meta.ctx == ing_side[7:0]);
@@ -1419,6 +1424,7 @@ module rohc_dcp
     d6_next.dirty        = d5_dirty;
     d6_next.static_dirty = d5_static_dirty;
     d6_next.seed_pending = s5_valid && s5_seed.pending && !take5 && !s5_seed_taken;
+    d6_next.ipv6         = d5_update.fixed.ipv6;
 
 
     view9 = patch(s9, take9, seed_merge, merge_tag, merge_value, merge_remainder);
@@ -1677,16 +1683,65 @@ module rohc_dcp
   logic        waiting_valid;
   logic [7:0]  waiting_ctx;
   logic        waiting_scaled;
-  logic        waiting_uo0;
+  logic        waiting_inferred;
   logic        scaled_block;
   logic        repair_block;
   logic        seed_block;
   logic        owner_block;
   logic        egress_block;
 
-  // A UOR-2 whose TS bits are all unscaled decodes against TS_REF
-  function automatic logic scaled_type(input logic [2:0] ptype, input logic unscaled);
-    scaled_type = ((ptype == TYPE_UO1) || (ptype == TYPE_UOR2)) && !unscaled;
+  // Whether the waiting header carries scaled TS bits, or no TS bits at
+  // all, depends on the class of its context (see rohc_dcp_scan), which the
+  // youngest older header of the context tells: a header in D6 to D9 by the
+  // row it leaves, a header in D4 or D5 while its verdict is open only when
+  // the class is the same whether it passes or not. An IR may replace the
+  // static row, so its class is not known before the verdict. Without a
+  // known class the waiting header is taken as carrying both.
+  typedef struct packed {
+    logic known_a;
+    logic known_b;
+  } class_t;
+
+  function automatic class_t class_of(input logic ipv6_before, input logic rnd_before,
+                                      input logic ipv6_after, input logic rnd_after, input logic ir);
+    logic a_before;
+    logic a_after;
+    a_before         = ipv6_before || rnd_before;
+    a_after          = ipv6_after || rnd_after;
+    class_of.known_a = !ir && a_before && a_after;
+    class_of.known_b = !ir && !a_before && !a_after;
+  endfunction
+
+  function automatic class_t class_left(input late_t stage);
+    class_left = class_of(stage.ipv6, stage.dyn.rnd, stage.ipv6, stage.dyn.rnd, 1'b0);
+  endfunction
+
+  class_t class_d4;
+  class_t class_d5;
+
+  assign class_d4 = class_of(d4_row.fixed.ipv6, !d4_row.fixed.ipv6 && d4_dyn.rnd, d4_ipv6, d4_rnd,
+                             s4_ptype == TYPE_IR);
+  assign class_d5 = class_of(s5_fixed.ipv6, !s5_fixed.ipv6 && s5_row.dyn.rnd, s5_fixed.ipv6,
+                             !s5_fixed.ipv6 && (s5_fields.rnd_v ? s5_fields.rnd : s5_row.dyn.rnd),
+                             s5_ptype == TYPE_IR);
+
+  function automatic class_t youngest(input logic v0, input logic [7:0] c0, input class_t k0,
+                                      input logic v1, input logic [7:0] c1, input class_t k1,
+                                      input logic v2, input logic [7:0] c2, input class_t k2,
+                                      input logic [7:0] mine);
+    if (v0 && c0 == mine) begin
+      youngest = k0;
+    end else if (v1 && c1 == mine) begin
+      youngest = k1;
+    end else if (v2 && c2 == mine) begin
+      youngest = k2;
+    end else begin
+      youngest = '0;
+    end
+  endfunction
+
+  function automatic logic carries(input logic in_a, input logic in_b, input class_t k);
+    carries = k.known_b ? in_b : (k.known_a ? in_a : (in_a || in_b));
   endfunction
 
   // A UO-0 that the previous reference repairs needs that reference's
@@ -1739,12 +1794,15 @@ module rohc_dcp
   assign d5_behind  = own_d5 && s5_row.dyn.seed_wait && !s5_row.dyn.seed_valid;
 
   always_comb begin
-    late_t owner;
+    late_t  owner;
+    class_t waiting_class;
     if (advance) begin
       waiting_valid  = ing_valid && ing_scanned && !phase;
       waiting_ctx    = ing_side[7:0];
-      waiting_scaled = scaled_type(ing_scan.ptype, ing_scan.unscaled);
-      waiting_uo0    = ing_scan.ptype == TYPE_UO0;
+      waiting_class  = youngest(s4_valid, s4_meta.ctx, class_d4, view6.valid, view6.ctx, class_left(view6),
+                                view8.valid, view8.ctx, class_left(view8), waiting_ctx);
+      waiting_scaled = carries(ing_scan.scaled_a, ing_scan.scaled_b, waiting_class);
+      waiting_inferred    = carries(ing_scan.ptype == TYPE_UO0, ing_scan.inferred_b, waiting_class);
       repair_block   = waits_on(s4_valid, s4_meta.ctx, waiting_ctx,
                                 d4_behind || older_wait(d4_row.dyn),
                                 d4_behind ? d4_row.dyn.seed_tag : d4_row.dyn.seed.previous_tag) ||
@@ -1764,8 +1822,10 @@ module rohc_dcp
     end else begin
       waiting_valid  = s3_valid;
       waiting_ctx    = s3_meta.ctx;
-      waiting_scaled = scaled_type(s3_parse.ptype, s3_unscaled);
-      waiting_uo0    = s3_parse.ptype == TYPE_UO0;
+      waiting_class  = youngest(s5_valid, s5_meta.ctx, class_d5, view7.valid, view7.ctx, class_left(view7),
+                                view9.valid, view9.ctx, class_left(view9), waiting_ctx);
+      waiting_scaled = carries(s3_scaled_a, s3_scaled_b, waiting_class);
+      waiting_inferred    = carries(s3_parse.ptype == TYPE_UO0, s3_inferred_b, waiting_class);
       repair_block   = waits_on(s5_valid, s5_meta.ctx, waiting_ctx,
                                 d5_behind || older_wait(s5_row.dyn),
                                 d5_behind ? s5_row.dyn.seed_tag : s5_row.dyn.seed.previous_tag) ||
@@ -1782,7 +1842,7 @@ module rohc_dcp
                                 view9.dyn.seed_wait, view9.dyn.seed_tag);
       owner          = view9;
     end
-    seed_block   = waiting_valid && ((scaled_block && waiting_scaled) || (repair_block && waiting_uo0));
+    seed_block   = waiting_valid && ((scaled_block && waiting_scaled) || (repair_block && waiting_inferred));
     owner_block  = owner.valid && owner.seed_pending && !head_next_valid;
     egress_block = (egress_valid[1] || (egress_valid[0] && egress_push));
     advance_next = !seed_block && !owner_block && !egress_block;

@@ -144,7 +144,9 @@ package rohc_dcp_pkg;
   typedef struct packed {
     logic [2:0]  ptype;
     logic        bad;
-    logic        unscaled;
+    logic        scaled_a;
+    logic        scaled_b;
+    logic        inferred_b;
     logic [1:0]  rest_start;
     logic [4:0]  ext_start;
     logic [4:0]  at_ts;

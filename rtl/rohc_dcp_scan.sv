@@ -181,18 +181,54 @@ module rohc_dcp_scan
   assign end4 = 7'(rest_start) + chain_length(rest, ir ? 20 : 2, 1'b0);
   assign end6 = 7'(rest_start) + chain_length(rest, ir ? 46 : 2, 1'b1);
 
-  // A UOR-2 with extension 3 and Tsc = 0 carries unscaled TS bits only, in
-  // every layout. The extension of a UO-1 exists only in class B, so the
-  // packet alone never tells.
-  logic unscaled;
+  // Whether the packet carries scaled TS bits, in each class. Class A
+  // (IPv6 or RND = 1) gives every UO-1 and UOR-2 base TS bits. In class B a
+  // UO-1-ID or UOR-2-ID (T = 0) has none, and takes TS bits only from the -T
+  // field of extension 1 or 2 or from extension 3 with R-TS = 1. Extension
+  // 3 with Tsc = 0 makes every TS bit of the packet unscaled. With
+  // TS_STRIDE 0 no bits are scaled, which the flags leave out. A packet
+  // without TS bits infers its TS: in class A only UO-0.
+  logic       scaled_a;
+  logic       scaled_b;
+  logic       inferred_b;
 
-  assign unscaled = (ptype == TYPE_UOR2) && rest[1][7] && octet(rest, 2)[7:6] == 2'b11 && !octet(rest, 2)[3];
+  always_comb begin
+    logic       x;
+    logic [7:0] head;
+    logic       t_bit;
+    logic       ext3;
+    logic       minus_t;
+    logic       unscaled;
+    if (ptype == TYPE_UO1) begin
+      x     = rest[0][7];
+      head  = rest[1];
+      t_bit = first[5];
+    end else begin
+      x     = rest[1][7];
+      head  = octet(rest, 2);
+      t_bit = rest[0][7];
+    end
+    ext3     = x && head[7:6] == 2'b11;
+    minus_t  = x && (head[7:6] == 2'b01 || head[7:6] == 2'b10);
+    unscaled = ext3 && !head[3];
+    scaled_a = (ptype == TYPE_UO1) || ((ptype == TYPE_UOR2) && !unscaled);
+    if (t_bit) begin
+      // UO-1-TS has no extension
+      scaled_b = (ptype == TYPE_UO1) || ((ptype == TYPE_UOR2) && !unscaled);
+    end else begin
+      scaled_b = ((ptype == TYPE_UO1) || (ptype == TYPE_UOR2)) && (minus_t || (ext3 && head[4] && head[3]));
+    end
+    inferred_b = (ptype == TYPE_UO0) ||
+                 (((ptype == TYPE_UO1) || (ptype == TYPE_UOR2)) && !t_bit && !minus_t && !(ext3 && head[4]));
+  end
 
   always_comb begin
     scan             = '0;
     scan.ptype       = ptype;
     scan.bad         = type_bad || cid_bad;
-    scan.unscaled    = unscaled;
+    scan.scaled_a    = scaled_a;
+    scan.scaled_b    = scaled_b;
+    scan.inferred_b  = inferred_b;
     scan.rest_start  = rest_start;
     scan.ext_start   = ext_start;
     scan.at_ts       = at_ts;

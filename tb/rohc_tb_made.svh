@@ -3083,3 +3083,129 @@
     drain();
     flows[ctx] = flow;
   endtask
+
+  // UO-1-ID of class B with extension 3 (S = 1, R-TS = 1, Tsc = 0, four TS
+  // octets) at full rate behind a reseed: every TS bit is unscaled, so the
+  // header decodes against TS_REF and waits for no older seed. With
+  // new_stride each extension also brings TSS = 1 and a new TS_STRIDE, and
+  // the TS steps by that stride.
+  task automatic made_uo1_unscaled_stream(int ctx, bit new_stride);
+    flow_t       flow;
+    logic [31:0] ts;
+    logic [7:0]  ext [$];
+    flow              = made_flow(ctx, 1'b0, 0);
+    flow.random_ip_id = 1'b0;
+    flow.ts_stride    = 32'd160;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    made_idle(40);
+    ts      = flow.ts;
+    flow    = stepped(flow);
+    flow.ts = ts + 32'd12345;
+    made_ir(flow, 1'b1);
+    made_send(ctx, flow, TYPE_IRDYN);
+    for (int k = 0; k < 12; k++) begin
+      ts   = flow.ts;
+      flow = stepped(flow);
+      if (new_stride) begin
+        flow.ts_stride = 32'(100 + random_below(3000));
+        flow.ts        = ts + flow.ts_stride;
+      end else begin
+        flow.ts = ts + 32'(1 + random_below(50));
+      end
+      ext.delete();
+      made_ext3(ext, flow, 1'b1, 4, flow.ts, 1'b0, 1'b0, new_stride ? flow.ts_stride : 0);
+      made_uo1_id(flow, offset_of(flow), flow.sn[11:8], ext);
+      made_send(ctx, flow, TYPE_UO1);
+    end
+    drain();
+    flows[ctx] = flow;
+  endtask
+
+
+  // A UOR-2-TS with unscaled TS bits (extension 3, Tsc = 0, four TS octets,
+  // 1 to 50 on), then a UO-1-ID or UOR-2-ID of class B without TS bits,
+  // taking turns at full rate behind a reseed. The header without TS bits
+  // infers its TS and waits for no older seed.
+  task automatic made_inferred_stream(int ctx);
+    flow_t       flow;
+    logic [31:0] ts;
+    logic [7:0]  ext [$];
+    logic [7:0]  none [$];
+    flow              = made_flow(ctx, 1'b0, 0);
+    flow.random_ip_id = 1'b0;
+    flow.ts_stride    = 32'd160;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    made_idle(40);
+    ts      = flow.ts;
+    flow    = stepped(flow);
+    flow.ts = ts + 32'd12345;
+    made_ir(flow, 1'b1);
+    made_send(ctx, flow, TYPE_IRDYN);
+    for (int k = 0; k < 12; k++) begin
+      ts      = flow.ts;
+      flow    = stepped(flow);
+      flow.ts = ts + 32'(1 + random_below(50));
+      ext.delete();
+      made_ext3(ext, flow, 1'b1, 4, flow.ts, 1'b0, 1'b0, 0);
+      made_uor2_ts(flow, flow.ts >> 29, flow.sn[13:8], ext);
+      made_send(ctx, flow, TYPE_UOR2);
+      flow = stepped(flow);
+      if (k % 2 == 0) begin
+        made_uo1_id(flow, offset_of(flow), flow.sn[3:0], none);
+        made_send(ctx, flow, TYPE_UO1);
+      end else begin
+        made_uor2_id(flow, offset_of(flow), flow.sn[5:0], none);
+        made_send(ctx, flow, TYPE_UOR2);
+      end
+    end
+    drain();
+    flows[ctx] = flow;
+  endtask
+  // Pairs at full rate behind a reseed: a UOR-2-TS with extension 3 (S = 1,
+  // R-TS = 1, Tsc = 0, ts_octets TS octets) whose TS is off the stride grid,
+  // then scaled TS bits one stride on (UOR-2-TS without extension, or
+  // UO-1-TS). The unscaled step is 1 to 50, or with large_step 16 to 1000
+  // strides and a part of a stride.
+  task automatic made_alternating_stream(int ctx, bit large_step, int ts_octets);
+    flow_t       flow;
+    logic [31:0] ts;
+    logic [7:0]  ext [$];
+    logic [7:0]  none [$];
+    flow              = made_flow(ctx, 1'b0, 0);
+    flow.random_ip_id = 1'b0;
+    flow.ts_stride    = 32'd160;
+    made_ir(flow, 1'b0);
+    made_send(ctx, flow, TYPE_IR);
+    made_idle(40);
+    ts      = flow.ts;
+    flow    = stepped(flow);
+    flow.ts = ts + 32'd12345;
+    made_ir(flow, 1'b1);
+    made_send(ctx, flow, TYPE_IRDYN);
+    for (int k = 0; k < 20; k++) begin
+      ts   = flow.ts;
+      flow = stepped(flow);
+      if (large_step) begin
+        flow.ts = ts + 32'(16 + random_below(985)) * flow.ts_stride + 32'(1 + random_below(159));
+      end else begin
+        flow.ts = ts + 32'(1 + random_below(50));
+      end
+      ext.delete();
+      made_ext3(ext, flow, 1'b1, ts_octets, flow.ts, 1'b0, 1'b0, 0);
+      made_uor2_ts(flow, flow.ts >> (7 * ts_octets + ((ts_octets == 4) ? 1 : 0)), flow.sn[13:8], ext);
+      made_send(ctx, flow, TYPE_UOR2);
+      flow = stepped(flow);
+      if (k % 2 == 0) begin
+        made_uor2_ts(flow, scaled_of(flow), flow.sn[5:0], none);
+        made_send(ctx, flow, TYPE_UOR2);
+      end else begin
+        made_uo1_ts(flow, scaled_of(flow));
+        made_send(ctx, flow, TYPE_UO1);
+      end
+    end
+    drain();
+    flows[ctx] = flow;
+  endtask
+

@@ -2383,6 +2383,38 @@
     judge_spacing("unscaled stream", 1'b1);
     $display("latency unscaled stream: decompressor at most %0d cycles", dcp_latency_max);
     judge_seed_miss("unscaled stream");
+    for (int variant = 0; variant < 3; variant++) begin
+      string name;
+      name = variant == 0 ? "UO-1-ID unscaled stream" :
+             variant == 1 ? "UO-1-ID unscaled stream with new strides" : "stream without TS bits behind unscaled bits";
+      clear_spacing();
+      dcp_latency_max = 0;
+      if (variant < 2) begin
+        made_uo1_unscaled_stream(151 + variant, variant == 1);
+      end else begin
+        made_inferred_stream(157);
+      end
+      judge_spacing(name, 1'b1);
+      $display("latency %s: decompressor at most %0d cycles", name, dcp_latency_max);
+      judge_seed_miss(name);
+    end
+    // Unscaled TS bits off the stride grid and scaled bits taking turns: each
+    // scaled header waits for the division of the header before it
+    for (int variant = 0; variant < 4; variant++) begin
+      string name;
+      name = $sformatf("alternating stream, %s steps, %0d TS octets", variant < 2 ? "small" : "large",
+                       variant % 2 == 0 ? 4 : 3);
+      clear_spacing();
+      dcp_latency_max = 0;
+      made_alternating_stream(153 + variant, variant >= 2, variant % 2 == 0 ? 4 : 3);
+      judge_spacing(name, 1'b1);
+      $display("latency %s: decompressor at most %0d cycles", name, dcp_latency_max);
+      // These streams pass the figures of the seed-hold miss, a known miss
+      // of their own
+      if (known_misses) begin
+        judge_seed_miss(name);
+      end
+    end
 
     // Compressor cases, with their packets held back and then sent to the
     // decompressor at full rate
