@@ -235,6 +235,27 @@ module rohc_dcp
   logic [31:0] merge_value;
   logic [15:0] merge_remainder;
 
+  // Once its seed is in, a row with bit 0 of seed_tag set holds TS_SCALED
+  // and TS_OFFSET of the reference exactly as TS div and mod TS_STRIDE, and
+  // TS_OFFSET in bits 15:0 of seed; its offset shift is zero. Otherwise the
+  // seed field holds the offset shift (rohc_dcp_pkg).
+  function automatic logic exact_of(input dyn_row_t d);
+    exact_of = !d.seed_wait && d.seed_valid && d.seed_tag[0];
+  endfunction
+
+  function automatic logic [31:0] shift_of(input dyn_row_t d);
+    shift_of = exact_of(d) ? 32'd0 : d.seed;
+  endfunction
+
+  // The row as the verdict reads it: the offset shift in the seed field
+  function automatic dyn_row_t shift_row(input dyn_row_t d);
+    shift_row = d;
+    if (exact_of(d)) begin
+      shift_row.seed        = '0;
+      shift_row.seed_tag[0] = 1'b0;
+    end
+  endfunction
+
   // ==========================================================================
   // D1: packet type and positions
   // ==========================================================================
@@ -687,7 +708,7 @@ module rohc_dcp
       end
       s4_seed_request <= s3_valid && s3_seed.request && !grant3;
     end else begin
-      s4_row_dyn <= merge(s4_row_dyn, seed_merge, merge_tag, merge_value, merge_remainder);
+      s4_row_dyn <= merge(s4_row_dyn, seed_merge, merge_tag, merge_value, merge_remainder, 1'b1);
       if (s4_same5 && nack_raise) begin
         s4_row_dyn.nack_sent <= nack_level;
       end
@@ -731,7 +752,7 @@ module rohc_dcp
     // Its NACK level, raised in D6, and seeds merged in this cycle are added
     // here for the row carried on.
     d4_row     = s4_row;
-    d4_row.dyn = merge(s4_row.dyn, seed_merge, merge_tag, merge_value, merge_remainder);
+    d4_row.dyn = merge(s4_row.dyn, seed_merge, merge_tag, merge_value, merge_remainder, 1'b1);
     if (s4_same5 && nack_raise) begin
       d4_row.dyn.nack_sent = nack_level;
     end
@@ -740,7 +761,7 @@ module rohc_dcp
     end
 
     // A seed merged in this cycle reaches the verdict through s5_row, and a
-    // header with scaled bits never enters D4 before its seed is merged
+    // header with scaled bits never leaves D4 before its seed is merged
     // (see Holds)
     d4_dyn    = s4_row.dyn;
 
@@ -805,7 +826,7 @@ module rohc_dcp
   logic scaled_d4;
 
   assign scaled_d4    = s4_use_b ? scaled_bits(s4_fields_b) : scaled_bits(s4_fields_a);
-  assign offset_shift = (scaled_d4 && !d4_dyn.seed_wait) ? d4_dyn.seed : 32'd0;
+  assign offset_shift = (scaled_d4 && !d4_dyn.seed_wait) ? shift_of(d4_dyn) : 32'd0;
 
   rohc_dcp_candidate u_candidate_reference (
     .fields          (d4_fields),
@@ -961,7 +982,7 @@ module rohc_dcp
     next      = f.sn_bits == d.current.sn + 16'd1 && step == {17'd0, d.stride};
     span      = ({17'd0, d.current.ts_scaled} + 49'd1) * {33'd0, d.stride};
     quotient  = d.seed_wait ? !d.seed_valid && !d.seed.wrapped :
-                              d.seed_valid && d.seed == '0 && span <= 49'h1_0000_0000;
+                              d.seed_valid && shift_of(d) == '0 && span <= 49'h1_0000_0000;
     continues = d4_row.valid && f.chain && f.stride == d.stride && d.stride != 16'd0 &&
                 quotient && (same || next);
   endfunction
@@ -983,6 +1004,71 @@ module rohc_dcp
   assign d4_consistent = s4_use_b ? continues(s4_fields_b, d4_dyn) : continues(s4_fields_a, d4_dyn);
   assign own_d4        = s4_use_b ? waits_own(s4_fields_b, d4_dyn) : waits_own(s4_fields_a, d4_dyn);
 
+  // Small step. A header that would take its TS_SCALED from the divider, a
+  // chain or unscaled TS bits with the stride unchanged, has TS = TS_REF +
+  // d. When the reference is exact and TS_OFFSET + d lies in 0 to 16
+  // strides less one, TS_SCALED is the reference's plus m, the number of
+  // whole strides in TS_OFFSET + d, and TS_OFFSET is the rest, which D5
+  // finds by compare. D4 registers d where it lies in -2^16 to 2^20 - 1, so
+  // that D5 can work in 22 bits. For unscaled bits d comes from the
+  // decoder's distance, and a TS_REF within 2^20 of 2^32 is left to the
+  // divider, where TS_REF + d could wrap. Both layouts are sized from
+  // registers and the registered layout choice selects.
+  function automatic logic [22:0] small_step(input fields_t f, input dyn_row_t d);
+    logic [31:0] mask;
+    logic [31:0] limit;
+    logic [31:0] distance;
+    logic        negative;
+    logic [32:0] step;
+    logic [32:0] full;
+    logic        asks;
+    full     = 33'd1 << f.ts_k;
+    mask     = (f.ts_k >= 6'd32) ? 32'hFFFF_FFFF : 32'(full - 33'd1);
+    limit    = (f.ts_k < 6'd2) ? 32'(full - 33'd1) : 32'(full - (full >> 2));
+    distance = (f.ts_bits - d.ts) & mask;
+    negative = f.ts_k < 6'd32 && distance > limit;
+    if (f.chain) begin
+      step = {1'b0, f.ts_bits} - {1'b0, d.ts};
+    end else if (negative) begin
+      step = {1'b1, distance | ~mask};
+    end else begin
+      step = {1'b0, distance};
+    end
+    asks       = f.chain ? (f.stride == d.stride) :
+                           (f.ts_k != 6'd0 && f.ts_unscaled && !f.stride_v && d.ts[31:20] != 12'hFFF);
+    small_step = {asks && !f.bad && (step[32:20] == 13'd0 || step[32:16] == 17'h1_FFFF), step[21:0]};
+  endfunction
+
+  logic        short_d4;
+  logic [21:0] short_step_d4;
+
+  // Scaled bits with k up to 16, or an inferred TS, move TS by less than 2^k
+  // strides (2^16 for an inferred TS, which only moves forward). An exact
+  // row stays exact when TS_REF lies that far from both ends of the TS range
+  // (rohc_dcp_verdict).
+  function automatic logic no_wrap(input fields_t f, input dyn_row_t d);
+    logic [4:0]  k;
+    logic [47:0] span;
+    logic [32:0] high;
+    k       = (f.ts_k == 6'd0) ? 5'd16 : f.ts_k[4:0];
+    span    = {32'd0, d.stride} << k;
+    high    = {1'b0, d.ts} + span[32:0];
+    no_wrap = f.ts_k <= 6'd16 && span[47:33] == 15'd0 && !high[32] &&
+              (f.ts_k == 6'd0 || {1'b0, d.ts} >= span[32:0]);
+  endfunction
+
+  logic no_wrap_d4;
+
+  assign no_wrap_d4 = s4_use_b ? no_wrap(s4_fields_b, d4_dyn) : no_wrap(s4_fields_a, d4_dyn);
+
+  always_comb begin
+    logic [22:0] step;
+    step          = s4_use_b ? small_step(s4_fields_b, d4_dyn) : small_step(s4_fields_a, d4_dyn);
+    short_step_d4 = step[21:0];
+    short_d4      = s4_valid && s4_row_valid && !s4_meta.disabled && step[22] &&
+                    (!d4_fields.chain || s4_seed.pending) && exact_of(d4_dyn) && d4_dyn.stride != 16'd0;
+  end
+
   // ==========================================================================
   // D5 registers
   // ==========================================================================
@@ -1001,6 +1087,11 @@ module rohc_dcp
   logic [31:0]           s5_seed_value;
   logic                  s5_seed_usable;
   logic                  s5_consistent;
+  logic                  s5_short;
+  logic [21:0]           s5_short_step;
+  logic                  s5_no_wrap;
+  logic                  s5_late_wait;
+  logic [15:0]           s5_seed_remainder;
   logic [2:0][15:0]      s5_sn;
   logic [2:0][15:0]      s5_offset;
   logic [2:0][15:0]      s5_ipid;
@@ -1030,6 +1121,9 @@ module rohc_dcp
     s5_crc8_ok      <= d4_crc8_ok;
     s5_seed_usable  <= !d4_seed.chain || (s4_seed_ipv6 == d4_ipv6);
     s5_consistent   <= d4_consistent;
+    s5_short        <= short_d4;
+    s5_short_step   <= short_step_d4;
+    s5_no_wrap      <= no_wrap_d4;
     s5_sn           <= cand_sn;
     s5_offset       <= cand_offset;
     s5_ipid         <= cand_ipid;
@@ -1053,7 +1147,7 @@ module rohc_dcp
       s5_seed_pending <= d4_seed.pending;
       s5_seed_taken   <= 1'b0;
     end else begin
-      s5_row_dyn <= merge(s5_row_dyn, seed_merge, merge_tag, merge_value, merge_remainder);
+      s5_row_dyn <= merge(s5_row_dyn, seed_merge, merge_tag, merge_value, merge_remainder, 1'b1);
       if (kill_of(s5_meta.ctx)) begin
         s5_killed    <= 1'b1;
         s5_row_valid <= 1'b0;
@@ -1071,7 +1165,19 @@ module rohc_dcp
 
   always_ff @(posedge clk) begin
     if (take5) begin
-      s5_seed_value <= merge_value;
+      s5_seed_value     <= merge_value;
+      s5_seed_remainder <= merge_remainder;
+    end
+  end
+
+  // A header held in D5 whose small step the verdict did not take, because
+  // the step was out of range or the previous reference won, leaves a row
+  // that waits for its division
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s5_late_wait <= 1'b0;
+    end else begin
+      s5_late_wait <= s5_valid && s5_short && d5_seed_apply;
     end
   end
 
@@ -1245,12 +1351,40 @@ module rohc_dcp
     );
   end
 
+  // Quotient of a small step. TS_OFFSET + d is compared with the 16
+  // multiples of the stride at once, and the highest one reached below 16
+  // strides gives m and the new TS_OFFSET. Outside that range the header
+  // divides.
+  logic [31:0] short_scaled;
+  logic [15:0] short_offset;
+  logic        short_valid;
+
+  always_comb begin
+    logic [16:0][21:0] rest;
+    logic [16:0]       reached;
+    logic [3:0]        steps;
+    for (int k = 0; k < 17; k++) begin
+      rest[k]    = s5_short_step + {6'd0, s5_row_dyn.seed[15:0]} - 22'(k) * {6'd0, s5_row_dyn.stride};
+      reached[k] = !rest[k][21];
+    end
+    steps        = '0;
+    short_offset = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (reached[k] && !reached[k+1]) begin
+        steps        = steps | 4'(k);
+        short_offset = short_offset | rest[k][15:0];
+      end
+    end
+    short_valid  = s5_short && reached[0] && !reached[16];
+    short_scaled = s5_row_dyn.current.ts_scaled + {28'd0, steps};
+  end
+
   row_t        d5_row;
   row_t        d5_update;
 
   always_comb begin
     d5_row     = s5_row;
-    d5_row.dyn = merge(s5_row.dyn, seed_merge, merge_tag, merge_value, merge_remainder);
+    d5_row.dyn = merge(s5_row.dyn, seed_merge, merge_tag, merge_value, merge_remainder, 1'b1);
   end
 
   logic        d5_rebuilt;
@@ -1270,6 +1404,15 @@ module rohc_dcp
   logic        d5_crc_fail;
   logic        d5_dropped;
 
+  // The verdict reads the row with the offset shift in the seed field, and
+  // the exact mark and TS_OFFSET beside it
+  row_t d5_shift_row;
+
+  always_comb begin
+    d5_shift_row     = s5_row;
+    d5_shift_row.dyn = merge(shift_row(s5_row.dyn), seed_merge, merge_tag, merge_value, merge_remainder, 1'b0);
+  end
+
   rohc_dcp_verdict u_verdict (
     .disabled        (s5_meta.disabled),
     .killed          (s5_killed || kill_of(s5_meta.ctx)),
@@ -1277,8 +1420,8 @@ module rohc_dcp
     .ctx             (s5_meta.ctx),
     .fields          (s5_fields),
     .crc8_ok         (s5_crc8_ok),
-    .row             (d5_row),
-    .row_registered  (s5_row_dyn),
+    .row             (d5_shift_row),
+    .row_registered  (shift_row(s5_row_dyn)),
     .merge_remainder (merge_remainder),
     .fixed_final     (s5_fixed),
     .cfg_request_o   (cfg_request_o),
@@ -1292,6 +1435,12 @@ module rohc_dcp
     .pass            (check_pass),
     .divided         (s5_seed.pending),
     .consistent      (s5_consistent),
+    .shortcut        (short_valid),
+    .short_scaled    (short_scaled),
+    .short_offset    (short_offset),
+    .no_wrap         (s5_no_wrap),
+    .row_exact       (d5_row.valid && exact_of(d5_row.dyn)),
+    .row_offset      (d5_row.dyn.seed[15:0]),
     .seed_usable     (s5_seed_usable),
     .seed_tag        (s5_seed.tag),
     .update          (d5_update),
@@ -1355,12 +1504,15 @@ module rohc_dcp
   assign merge_remainder = seed_remainder[0];
 
   // A row that awaits TS_SCALED takes the quotient plus the SN distance that
-  // each waiting reference keeps, and a row that awaits only the context's
-  // TS_OFFSET adds the remainder to its offset shift. A previous reference
-  // that waits for an older division takes that one's quotient.
+  // each waiting reference keeps, and becomes exact with the remainder as
+  // TS_OFFSET unless its TS passed 2^32 since the divided one. A row that
+  // awaits only the context's TS_OFFSET adds the remainder to its offset
+  // shift. A previous reference that waits for an older division takes that
+  // one's quotient.
 
   function automatic dyn_row_t merge(input dyn_row_t d, input logic go, input logic [2:0] tag,
-                                     input logic [31:0] value, input logic [15:0] remainder);
+                                     input logic [31:0] value, input logic [15:0] remainder,
+                                     input logic marks);
     dyn_row_t m;
     logic     own;
     logic     older;
@@ -1368,11 +1520,14 @@ module rohc_dcp
     own   = go && d.seed_wait && d.seed_tag == tag;
     older = go && d.seed_wait && !d.seed_valid && d.seed.previous_wait && d.seed.previous_tag == tag;
     if (own) begin
-      m.seed_wait = 1'b0;
+      m.seed_wait   = 1'b0;
+      m.seed_tag[0] = 1'b0;
       if (d.seed_valid) begin
         m.seed = d.seed + {16'd0, remainder};
       end else begin
-        m.seed              = '0;
+        // exact unless the row's TS passed 2^32 since the divided one
+        m.seed              = (marks && !d.seed.wrapped) ? {16'd0, remainder} : 32'd0;
+        m.seed_tag[0]       = marks && !d.seed.wrapped;
         m.seed_valid        = 1'b1;
         m.current.ts_scaled = value + d.current.ts_scaled;
       end
@@ -1393,7 +1548,7 @@ module rohc_dcp
                                   input logic [15:0] remainder);
     late_t p;
     p     = stage;
-    p.dyn = merge(stage.dyn, go, tag, value, remainder);
+    p.dyn = merge(stage.dyn, go, tag, value, remainder, 1'b1);
     if (take) begin
       p.seed_pending = 1'b0;
     end
@@ -1441,11 +1596,12 @@ module rohc_dcp
     if (kill_of(s5_meta.ctx)) begin
       d6_next.row_valid = 1'b0;
     end
-    // The seed fields become the offset shift, zero. A header that divides
-    // carries no shift, so only the previous mark needs clearing.
+    // The header's own division makes its row exact, with the remainder as
+    // TS_OFFSET. The previous marks were cleared by the older merges.
     if ((take5 || s5_seed_taken) && d5_seed_apply) begin
       d6_next.dyn.seed_wait         = 1'b0;
-      d6_next.dyn.seed.previous     = 1'b0;
+      d6_next.dyn.seed              = {16'd0, s5_seed_taken ? s5_seed_remainder : merge_remainder};
+      d6_next.dyn.seed_tag[0]       = 1'b1;
       d6_next.dyn.seed_valid        = 1'b1;
       d6_next.dyn.current.ts_scaled = s5_seed_taken ? s5_seed_value : merge_value;
       if (d5_update.dyn.seed.previous) begin
@@ -1676,10 +1832,12 @@ module rohc_dcp
   // Holds
   // ==========================================================================
 
-  // A header that may carry scaled TS bits enters D4 only when no older
+  // A header that carries scaled TS bits enters D4 only when no older
   // header of its context still waits for a seed, and a header that waits
   // for its own seed is not written before the seed is in. Both decisions
-  // look at the stages as they will be in the next cycle.
+  // look at the stages as they will be in the next cycle. A small step in D5
+  // counts as giving its seed before its verdict; where the verdict divides
+  // after all, the header behind it waits in D4 instead (late_block).
   logic        waiting_valid;
   logic [7:0]  waiting_ctx;
   logic        waiting_scaled;
@@ -1687,6 +1845,7 @@ module rohc_dcp
   logic        scaled_block;
   logic        repair_block;
   logic        seed_block;
+  logic        late_block;
   logic        owner_block;
   logic        egress_block;
 
@@ -1781,7 +1940,11 @@ module rohc_dcp
   // continues the reference or it has already taken the result
   logic own_d5;
 
-  assign own_d5 = s5_seed.pending && !take5 && !s5_seed_taken && !s5_consistent;
+  // A small step is taken as giving the seed in the first cycle, before its
+  // verdict; when the verdict divides after all, the hold follows from the
+  // next cycle (see late_block)
+  assign own_d5 = s5_seed.pending && !take5 && !s5_seed_taken && !s5_consistent &&
+                  !(s5_short && !s5_late_wait);
 
   // An older header that divides while its reference awaits a TS_SCALED
   // leaves a previous reference that waits for that division
@@ -1819,6 +1982,9 @@ module rohc_dcp
                        waits_on(view8.valid, view8.ctx, waiting_ctx,
                                 view8.dyn.seed_wait, view8.dyn.seed_tag);
       owner          = view8;
+      // the D3 header enters D4 on this advance with the row of a small step
+      // whose verdict divides after all
+      late_block     = s3_valid && s3_same5 && s5_late_wait;
     end else begin
       waiting_valid  = s3_valid;
       waiting_ctx    = s3_meta.ctx;
@@ -1841,8 +2007,12 @@ module rohc_dcp
                        waits_on(view9.valid, view9.ctx, waiting_ctx,
                                 view9.dyn.seed_wait, view9.dyn.seed_tag);
       owner          = view9;
+      // a header with scaled bits in D4 whose row still waits stays there
+      late_block     = s4_valid && scaled_d4 && s4_row_dyn.seed_wait &&
+                       !(seed_merge && merge_tag == s4_row_dyn.seed_tag);
     end
-    seed_block   = waiting_valid && ((scaled_block && waiting_scaled) || (repair_block && waiting_inferred));
+    seed_block   = (waiting_valid && ((scaled_block && waiting_scaled) || (repair_block && waiting_inferred))) ||
+                   late_block;
     owner_block  = owner.valid && owner.seed_pending && !head_next_valid;
     egress_block = (egress_valid[1] || (egress_valid[0] && egress_push));
     advance_next = !seed_block && !owner_block && !egress_block;

@@ -56,7 +56,10 @@ package rohc_dcp_pkg;
   // still in the divider: the remainder of division seed_tag is then added
   // to the offset shift. Otherwise the 32 bits of seed hold the offset
   // shift: the context's TS_OFFSET less the one that the reference's TS and
-  // TS_SCALED imply. The wait never reaches the macro set, because a row is
+  // TS_SCALED imply, unless bit 0 of seed_tag is set with seed_valid: the
+  // row is then exact (TS_SCALED and TS_OFFSET of the reference are TS div
+  // and mod TS_STRIDE), its shift is zero, and bits 15:0 of seed hold
+  // TS_OFFSET. The wait never reaches the macro set, because a row is
   // written only after its seed is in.
   typedef struct packed {
     logic         seed_wait;

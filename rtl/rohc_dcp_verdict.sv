@@ -27,6 +27,12 @@ module rohc_dcp_verdict
   input  logic [2:0]       pass,
   input  logic             divided,
   input  logic             consistent,
+  input  logic             shortcut,
+  input  logic [31:0]      short_scaled,
+  input  logic [15:0]      short_offset,
+  input  logic             no_wrap,
+  input  logic             row_exact,
+  input  logic [15:0]      row_offset,
   input  logic             seed_usable,
   input  logic [2:0]       seed_tag,
   output row_t             update,
@@ -140,7 +146,12 @@ module rohc_dcp_verdict
   // The division started in D5 takes the first candidate's TS. The second
   // candidate has the same TS only when the TS came in bits, so any other
   // winner divides its own TS again in the next cycle, under the same tag.
-  assign seed_apply = passed && divided && seed_usable && !consistent;
+  // A small step gives TS_SCALED of the first two candidates' TS, so the
+  // header's own division is dropped when one of them wins
+  logic short_taken;
+
+  assign short_taken = shortcut && passed && winner != 2'd2;
+  assign seed_apply  = passed && divided && seed_usable && !consistent && !short_taken;
   assign seed_redo  = seed_apply && !chain && (winner == 2'd2 || (winner == 2'd1 && fields.ts_k == 6'd0));
 
   // ==========================================================================
@@ -182,6 +193,12 @@ module rohc_dcp_verdict
           final_scaled[c] = row.dyn.current.ts_scaled + {16'd0, sn[c] - row.dyn.current.sn};
           final_known[c]  = row.dyn.seed_valid && (consistent || !divided);
         end
+      end
+      // A small step gives TS_SCALED of the TS that the first two
+      // candidates share
+      if (shortcut && c != 2) begin
+        final_scaled[c] = short_scaled;
+        final_known[c]  = 1'b1;
       end
       if (stride == 16'd0) begin
         final_scaled[c] = 32'd0;
@@ -247,6 +264,46 @@ module rohc_dcp_verdict
     end
   end
 
+  // The new reference is exact (rohc_dcp) after a small step, and after a
+  // header that moves TS from an exact reference by a whole number of
+  // strides without wrapping: scaled bits with k up to 16, an inferred TS or
+  // a chain that continues the reference, with the stride unchanged. Such a
+  // step is less than 2^k strides (2^16 for an inferred TS), and no_wrap
+  // tells from D4 that the reference's TS lies that far from both ends. A
+  // division's result sets the mark when it is merged. The previous
+  // reference is not tracked.
+  logic [2:0] final_exact;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      if (c == 2 || stride == 16'd0) begin
+        final_exact[c] = 1'b0;
+      end else if (shortcut) begin
+        final_exact[c] = 1'b1;
+      end else if (chain) begin
+        final_exact[c] = consistent && row_exact;
+      end else if (fields.ts_k != 6'd0 && fields.ts_unscaled) begin
+        final_exact[c] = 1'b0;
+      end else begin
+        final_exact[c] = row_exact && no_wrap && !fields.stride_v && !divided && fields.ts_k <= 6'd16;
+      end
+    end
+  end
+
+  // The seed field of each candidate's new reference: TS_OFFSET where the
+  // reference is exact, else the offset shift, so that only the winner
+  // select follows the CRC compare
+  logic [2:0][31:0] final_seed;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      final_seed[c] = final_shift[c];
+      if (final_exact[c]) begin
+        final_seed[c] = {16'd0, (shortcut && c != 2) ? short_offset : row_offset};
+      end
+    end
+  end
+
   always_comb begin
     reference_t  decoded;
     logic        seed_known;
@@ -257,6 +314,13 @@ module rohc_dcp_verdict
     // 2 may send a STATIC-NACK, whose level the row must keep
     update = row;
     dirty  = !disabled && (!fields.bad || no_context);
+    // the row's own exact mark and TS_OFFSET, kept unless the header passes
+    if (!row.dyn.seed_wait) begin
+      update.dyn.seed_tag[0] = row_exact;
+      if (row_exact) begin
+        update.dyn.seed = {16'd0, row_offset};
+      end
+    end
 
     decoded.sn        = sn[winner];
     decoded.offset    = offset[winner];
@@ -315,8 +379,8 @@ module rohc_dcp_verdict
       update.dyn.failures     = 2'd0;
       update.dyn.nack_sent    = 2'd0;
       update.dyn.seed_wait    = 1'b0;
-      update.dyn.seed_tag     = seed_tag;
-      update.dyn.seed         = final_shift[winner];
+      update.dyn.seed_tag     = {seed_tag[2:1], seed_apply ? seed_tag[0] : final_exact[winner]};
+      update.dyn.seed         = final_seed[winner];
       if (seed_apply) begin
         update.dyn.seed_wait     = 1'b1;
         update.dyn.seed.previous = chain;

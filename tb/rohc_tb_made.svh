@@ -3163,6 +3163,71 @@
     drain();
     flows[ctx] = flow;
   endtask
+
+  // A small TS step that the previous reference repairs, then scaled bits at
+  // once. A UOR-2-ID with a deviant IP-ID passes and becomes the reference;
+  // the next header, a UOR-2-TS with unscaled TS bits 1 to 50 beyond one
+  // stride (extension 3, Tsc = 0, two TS octets), decodes only against the
+  // previous reference, whose TS it shares. Its verdict divides after all,
+  // and the UO-1-TS behind it must wait for that seed.
+  task automatic made_short_repair(int ctx);
+    flow_t      flow;
+    flow_t      deviant;
+    flow_t      truth;
+    flow_t      first;
+    flow_t      second;
+    int         deviation;
+    logic [7:0] ext [$];
+    logic [7:0] none [$];
+    for (int round = 0; round < 4; round++) begin
+      flow              = made_flow(ctx, 1'b0, round % 2);
+      flow.random_ip_id = 1'b0;
+      flow.ts_stride    = 32'(100 + random_below(3000));
+      made_ir(flow, 1'b0);
+      made_send(ctx, flow, TYPE_IR);
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+      drain();
+      deviation = 0;
+      for (int attempt = 0; attempt < 40 && deviation == 0; attempt++) begin
+        int d;
+        d             = 5 + random_below(20);
+        deviant       = stepped(flow);
+        deviant.ip_id = deviant.ip_id + 16'(d);
+        truth         = stepped(deviant);
+        truth.ip_id   = truth.ip_id - 16'(d);
+        truth.ts      = truth.ts + 32'(1 + random_below(50));
+        first         = truth;
+        first.ip_id   = truth.ip_id + 16'(d);
+        second        = moved(first, 64, 0);
+        if (crc_differs(truth, first, 1'b1) && crc_differs(truth, second, 1'b1)) begin
+          deviation = d;
+        end else begin
+          flow = stepped(flow);
+          made_uo0(flow);
+          made_send(ctx, flow, TYPE_UO0);
+        end
+      end
+      if (deviation == 0) begin
+        fail($sformatf("bench: no deviation on ctx %0d keeps the candidates apart", ctx));
+        return;
+      end
+      made_uor2_id(deviant, offset_of(deviant), deviant.sn[5:0], none);
+      made_send(ctx, deviant, TYPE_UOR2);
+      ext.delete();
+      made_ext3(ext, truth, 1'b0, 2, truth.ts, 1'b0, 1'b0, 0);
+      made_uor2_ts(truth, truth.ts >> 14, truth.sn[5:0], ext);
+      made_send(ctx, truth, TYPE_UOR2, 2);
+      flow = truth;
+      made_scaled(flow, ctx);
+      flow = stepped(flow);
+      made_uo0(flow);
+      made_send(ctx, flow, TYPE_UO0);
+      drain();
+    end
+    flows[ctx] = flow;
+  endtask
   // Pairs at full rate behind a reseed: a UOR-2-TS with extension 3 (S = 1,
   // R-TS = 1, Tsc = 0, ts_octets TS octets) whose TS is off the stride grid,
   // then scaled TS bits one stride on (UOR-2-TS without extension, or

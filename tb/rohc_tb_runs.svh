@@ -2290,7 +2290,7 @@
 
   // The seed holds are a known miss, but no stream may pass the figures
   // that the design specification, section 6.6, gives for it
-  localparam real SEED_MISS_RATE    = 3.806;
+  localparam real SEED_MISS_RATE    = 2.935;
   localparam int  SEED_MISS_LATENCY = 18;
 
   function automatic void judge_seed_miss(string stream);
@@ -2409,12 +2409,19 @@
       made_alternating_stream(153 + variant, variant >= 2, variant % 2 == 0 ? 4 : 3);
       judge_spacing(name, 1'b1);
       $display("latency %s: decompressor at most %0d cycles", name, dcp_latency_max);
-      // These streams pass the figures of the seed-hold miss, a known miss
-      // of their own
-      if (known_misses) begin
+      // Small steps take TS_SCALED without the divider. Large steps divide,
+      // and pass the figures of the seed-hold miss, a known miss of their own.
+      if (variant < 2 || known_misses) begin
         judge_seed_miss(name);
       end
     end
+
+    clear_spacing();
+    dcp_latency_max = 0;
+    made_short_repair(158);
+    judge_spacing("small step repaired by the previous reference", 1'b1);
+    $display("latency small step repaired by the previous reference: decompressor at most %0d cycles",
+             dcp_latency_max);
 
     // Compressor cases, with their packets held back and then sent to the
     // decompressor at full rate
