@@ -17,7 +17,10 @@ THREADS      ?= 8
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_EFFORT ?= medium
+# High effort: at medium effort the decompressor's RTL with the small step
+# left the base 11 and 33 ps short of the clock at SS after routing in two
+# trials, and at high effort it closed with 7 ps to spare (8 threads)
+SYNTH_EFFORT ?= high
 SYNTH_DONT   := *x1p*_ASAP7* *xp*_ASAP7*
 
 # gatesyn reads its settings from the environment (tools/synth.tcl).
