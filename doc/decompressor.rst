@@ -88,12 +88,12 @@ D4     0      layout select by a registered flag; LSB decoding against       1,1
               wraparound sharing the first decoder; IP-ID per SN half; TS
               product reduced to four carry-save rows; CRC bases; IPv4
               checksum sum; chain continuity check; seed request for
-              unscaled or inferred TS; CRC-8 end
+              unscaled or inferred TS; small-step distance; CRC-8 end
 D5     1      TS from five carry-save rows; IPv4 checksum and CRC-3 or       1,097
               CRC-7 of each candidate, the TS octets entering through a
-              carry select; verdict; context update, also loaded into the
-              row of a younger header of the context; feedback decision;
-              own seed merge
+              carry select; small-step compare; verdict; context update,
+              also loaded into the row of a younger header of the context;
+              feedback decision; own seed merge
 D6     0      header rebuild; the beat enters the egress buffer on the       --
               advance; feedback word offered to the FIFO; redo of a
               division whose first candidate lost (section 7)
@@ -102,8 +102,10 @@ D8     0      dynamic row in flight                                          --
 D9     1      dynamic macro write and valid bit write                        --
 =====  =====  =============================================================  ===========
 
-The divider runs beside the pipeline in six stages of 2, 3, 3, 3, 3 and 2
-radix-4 digits. Its latest path arrives at 1,138 ps, the merge of a seed into
+The times are those of the RTL before the class-based hold and the small step
+of section 7; that synthesis was not repeated, and the layout's reports give
+the present paths (integration notes, section 8). The divider runs beside
+the pipeline in six stages of 2, 3, 3, 3, 3 and 2 radix-4 digits. Its latest path arrives at 1,138 ps, the merge of a seed into
 the rows of D6 to D9 at 1,004 ps, and the path through the holds into
 ``in_ready`` at 996 ps.
 
@@ -157,12 +159,13 @@ Bits     Field
 63:48    IP-ID offset (IP-ID minus SN)
 =======  ======================================
 
-``u_dyn1`` holds the fields below. Bits 127:124 are used only while the row
+``u_dyn1`` holds the fields below. Bits 127:125 are used only while the row
 is in flight, and bits 123:92 hold the offset shift except while a TS_SCALED
-is awaited. They are written with the row, but a row is written only after
-its seed is in, so a row that the engine wrote never has bit 127 set. A row
-never written holds whatever the macro powered up with, so bit 127 read from
-the macros counts only while the context's valid bit is set (section 9).
+is awaited or while the row is exact (section 7.1). They are written with the
+row, but a row is written only after its seed is in, so a row that the
+engine wrote never has bit 127 set. A row never written holds whatever the
+macro powered up with, so bits 127 and 124 read from the macros count only
+while the context's valid bit is set (section 9).
 
 =======  ================================================================
 Bits     Field
@@ -179,7 +182,10 @@ Bits     Field
 88:87    consecutive failures
 89       O-mode
 91:90    feedback already in the FIFO: 0 none, 1 NACK, 2 STATIC-NACK
-117:92   offset shift bits 25:0; 0 while a TS_SCALED is awaited
+107:92   offset shift bits 15:0; TS_OFFSET while the row is exact; 0 while a
+         TS_SCALED is awaited
+117:108  offset shift bits 25:16; 0 while the row is exact or a TS_SCALED
+         is awaited
 120:118  offset shift bits 28:26; while a TS_SCALED is awaited, the tag
          of the older division that the previous reference awaits
 121      offset shift bit 29; while a TS_SCALED is awaited, the
@@ -188,14 +194,17 @@ Bits     Field
          row has passed 2^32 since the divided TS
 123      offset shift bit 31 (sign); while a TS_SCALED is awaited, the
          previous reference awaits it as well
-126:124  in flight: tag of the awaited division
+124      with bit 127 clear and bit 80 set: the row is exact (section 7.1);
+         in flight with bit 127 set: tag bit 0 of the awaited division
+126:125  in flight: tag bits 2:1 of the awaited division
 127      in flight: a division is awaited, for the reference's TS_SCALED
          while bit 80 is clear, for the context's TS_OFFSET while it is set
 =======  ================================================================
 
-No TS_OFFSET is kept. The row keeps the offset shift instead, the context's
-TS_OFFSET less the one that the reference's TS and TS_SCALED imply
-(``TS_REF - TS_SCALED_REF x TS_STRIDE``). A header with scaled bits computes
+The row keeps the offset shift, the context's TS_OFFSET less the one that the
+reference's TS and TS_SCALED imply (``TS_REF - TS_SCALED_REF x TS_STRIDE``).
+An exact row has a shift of zero and keeps the context's TS_OFFSET in its
+place, for the small step of section 7.1. A header with scaled bits computes
 ``TS = TS_REF + (TS_SCALED - TS_SCALED_REF) x TS_STRIDE + shift``, which
 equals ``TS_SCALED x TS_STRIDE + TS_OFFSET`` modulo 2^32. The previous
 reference keeps its own TS, which no longer gives the context's TS_OFFSET
@@ -221,7 +230,9 @@ replaces keeps its distance as the previous reference, which then awaits the
 same seed (bit 123). A repair by a previous reference that waits inherits
 the wait from it, and an IR or IR-DYN that continues a waiting reference
 sets both references to wait. The merge writes the quotient plus the
-distance into each waiting reference and clears the shift.
+distance into each waiting reference and clears the shift. The reference
+becomes exact with the remainder as TS_OFFSET, unless the row is marked as
+having passed 2^32 (bit 122).
 
 A repair by a previous reference that does not wait, while the reference's
 TS_SCALED is awaited, needs the context's TS_OFFSET, which is then the
@@ -329,11 +340,10 @@ awaited seed are formed for every candidate before the winner is known.
 7 Timestamp seeds
 =================
 
-A seed is TS_SCALED = TS div TS_STRIDE from the divider. A header asks for one
-in these cases:
+A seed is TS_SCALED = TS div TS_STRIDE. A header needs one in these cases:
 
-- IR or IR-DYN with TS_STRIDE: in D2, from the chain (TS and TS_STRIDE are both
-  in the packet), granted in D3.
+- IR or IR-DYN with TS_STRIDE: asked for in D2, from the chain (TS and
+  TS_STRIDE are both in the packet), granted in D3.
 - TS bits with Tsc = 0 or TS_STRIDE 0 (rule 3 of the protocol specification,
   design case 2): TS decoded in D4, granted in D5.
 - No TS bits and a reference without a valid or awaited seed, or no TS bits
@@ -341,6 +351,10 @@ in these cases:
   ``TS_REF + SN distance x TS_STRIDE`` modulo 2^32, divisor the header's
   stride. Dividing TS_REF and adding the SN distance would differ where the
   step passes 2^32.
+
+An IR, IR-DYN or header with unscaled TS bits whose TS lies a small step from
+an exact reference takes its TS_SCALED from a compare in D5 instead
+(section 7.1). Its division still runs, and its result is dropped.
 
 Grants go to the oldest request, one a cycle. Each division has a 3-bit tag.
 Its result enters a queue of four entries six cycles after its grant and can
@@ -369,16 +383,36 @@ seed is awaited its TS_SCALED is not known in D4, so a header that inherits
 the wait with a TS below the reference's (past the wrap, or a step back)
 marks the row, and a marked row is not continued. Three holds keep the results exact:
 
-- A header that may carry scaled TS bits (UO-1 or UOR-2 family, less a
-  UOR-2 with extension 3 and Tsc = 0) enters D4 only when no older header of
-  its context awaits a seed, or the awaited result is at the queue head in
-  the next cycle. A UO-0 enters D4 only when no older header of its context
-  leaves, or holds, a previous reference that waits for an older division
-  (section 4.2), or that division's result is at the queue head in the next
-  cycle.
+- A header that carries scaled TS bits enters D4 only when no older header
+  of its context awaits a seed, or the awaited result is at the queue head
+  in the next cycle. A header without TS bits (a UO-0, or a UO-1-ID or
+  UOR-2-ID of class B without TS bits in its extension) enters D4 only when
+  no older header of its context leaves, or holds, a previous reference that
+  waits for an older division (section 4.2), or that division's result is at
+  the queue head in the next cycle.
 - A header that owns a division is not written in D9 before its result is in.
 - The egress buffer holds two beats; the pipeline holds when it could
   overflow.
+
+Whether a header carries scaled TS bits, or none, depends on the class of its
+context as well as on the packet (protocol specification, section 4.1): in
+class A (IPv6 or RND = 1) every UO-1 and UOR-2 has base TS bits, while in
+class B a UO-1-ID or UOR-2-ID has none and takes TS bits only from the -T
+field of extension 1 or 2 or from extension 3 with R-TS = 1. Extension 3 with
+Tsc = 0 makes every TS bit of the packet unscaled. D1 marks each packet for
+both classes, and the hold takes the class from the youngest older header of
+the context in flight: from the row that it leaves in D6 to D9, or in D4 and
+D5 when the class is the same whether that header passes or not (an IR is
+never taken there). Without such a header the packet is taken as carrying
+both, which costs nothing, because every hold needs an older header of the
+context.
+
+A header flagged for a small step counts as giving its seed from its first
+cycle in D5, before its verdict. Where the verdict divides after all (the
+step out of range, or candidate 3 won), the next header of the context enters
+D4 with a row that waits, and it stays in D4, whose row takes each merge,
+until the seed is in: the pipeline holds from the cycle after that verdict,
+decided from registers.
 
 A division granted in D5 starts before the verdict and takes the first
 candidate's TS. Candidate 2 has the same TS only when the TS came in bits.
@@ -399,56 +433,119 @@ clears the header's request, so a header held in D5 is granted and redone
 once. The reset clears the flip-flop. A redo puts
 the quotient at the queue head 7 cycles after the first grant.
 
-The first hold costs cycles only where a header that may carry scaled TS
-bits follows, within two headers of its context, a header whose TS_SCALED has to
-come from the divider: an IR or IR-DYN that starts a flow or changes TS or
-stride, a header with unscaled TS bits, or a header whose reference lost its
-seed. D1 tells the family from the packet type, and marks a UOR-2 with
-extension 3 and Tsc = 0, whose TS bits are all unscaled and which therefore
-passes without a seed. A quotient is at the queue head 6 cycles after its
-grant, while the next header of the context reaches D4 3 cycles after a grant
-in D3 and 1 cycle after a grant in D5. The held header enters D4 as its seed
-reaches the queue head (one cycle later behind a redo), so one header waits
-at most 7 cycles there. The second hold costs 2 cycles, 3 after a redo,
-because a header granted in D5 reaches D9 four cycles later and its quotient
-comes six cycles after the grant. A stream of headers that each own a
-division, such as UOR-2 with extension 3 and Tsc = 0, therefore takes more
-than 2 cycles per header even though none of them is held before D4. The
-rate run measures first outputs up to 17 cycles after acceptance, 13 in
-counterexample P16 and 9 in a stream of 12 UOR-2 with unscaled bits behind a
+The first hold costs cycles only where a header with scaled TS bits follows,
+within two headers of its context, a header whose TS_SCALED has to come from
+the divider: an IR or IR-DYN that starts a flow, changes the stride or moves
+TS by 16 strides or more, a header with unscaled TS bits that moves TS as
+far, or a header whose reference lost its seed. A quotient is at the queue
+head 6 cycles after its grant, while the next header of the context reaches
+D4 3 cycles after a grant in D3 and 1 cycle after a grant in D5. The held
+header enters D4 as its seed reaches the queue head (one cycle later behind
+a redo), so one header waits at most 7 cycles there or, behind a flagged
+step that divides after all, in D4. A header with scaled bits right behind a
+small step waits one cycle, because the step is known only in D5. The second hold costs 2 cycles, 3 after a redo, because a header
+granted in D5 reaches D9 four cycles later and its quotient comes six cycles
+after the grant; a small step keeps its division and so meets it too. A
+stream of headers that each own a division, such as UOR-2 or UO-1-ID with
+extension 3 and Tsc = 0, therefore takes more than 2 cycles per header even
+though none of them is held before D4. The rate run measures first outputs
+up to 19 cycles after acceptance, 14 behind small steps, 13 in counterexample
+P16, 12 in the seed stream and 9 in streams of unscaled headers behind a
 reseed (2.500 cycles per header), the errors run up to 18, and the pipeline
 model finds 15 (section 12 and the design specification, section 14). Since
 every hold stops the whole pipeline, no legal stream gives a first output
 later than 28 cycles after acceptance (design specification, section 6.6).
 Repetitions of an IR or IR-DYN that continue the reference, and every header
-without TS bits other than the UO-0 of the second hold, are never held.
+without TS bits other than those of the repair hold, are never held.
 
-7.1 Limits of the seed path
+7.1 Small steps
+---------------
+
+A header that would take its TS_SCALED from the divider with the stride
+unchanged, an IR or IR-DYN or a header with unscaled TS bits, has
+TS = TS_REF + d. When the reference is exact and TS_OFFSET + d lies in 0 to
+16 strides less one, its TS_SCALED is the reference's plus m, the number of
+whole strides in TS_OFFSET + d, and its TS_OFFSET is the rest. The
+compressor of this block reseeds with IR or IR-DYN wherever its rule 2 fails
+(protocol specification, section 7.1), so a TS moved off the stride grid by
+up to 15 strides reaches the decompressor as a small step.
+
+A row is exact when TS_SCALED and TS_OFFSET of its reference are exactly TS
+div and mod TS_STRIDE. Its offset shift is then zero, and the row keeps
+TS_OFFSET in the seed field in its place, marked by bit 124 (section 4.2).
+A row becomes exact when it takes a division's result, its own in D5 or a
+merged one, unless its TS passed 2^32 since the divided TS, and after a small
+step. It stays exact after scaled bits with k up to 16, an inferred TS or an
+IR or IR-DYN that continues it, with the stride unchanged, as long as the
+new TS does not pass the reference's the wrong way, which is where TS wraps:
+such a step is below 2^32. A repair by the previous reference, a new stride,
+unscaled bits that divide and a row without a seed clear it. A row is used
+only on a valid context, so a macro row never written since reset is not
+taken as exact.
+
+D4 forms d for both layouts from registers, from the decoder's distance for
+unscaled bits and from the chain TS for an IR or IR-DYN, and registers it
+where it lies in -2^16 to 2^20 - 1, with a flag that the header may take the
+step. Unscaled bits over a TS_REF within 2^20 of 2^32 are left to the
+divider, where TS_REF + d could wrap. D5 adds TS_OFFSET and compares the sum
+with the 16 multiples of the stride at once, in 22 bits beside the CRC
+checks: the highest multiple reached below 16 strides gives m and the rest,
+and a sum outside 0 to 16 strides less one leaves the header to its
+division. The verdict takes TS_SCALED from the compare when the first or
+second candidate wins, both of which have the header's TS. The header's
+division, granted as before, runs on and its owner drops the result. When
+candidate 3 wins, the header keeps its division and redoes it as any other
+(section 7).
+
+A header with scaled bits right behind a header that may take a small step
+waits one cycle before D4, because the flag is known only from D5. The first
+cycle of that header in D5 releases the one behind before the verdict; where
+the verdict divides after all (the sum out of range, or candidate 3 won),
+the header behind waits in D4 (section 7), which costs no more cycles than
+the wait before D4 would have.
+
+7.2 Limits of the seed path
 ---------------------------
 
-A header with scaled bits decodes them in D4 against the low k bits of the
+Steps of 16 strides or more, steps back below TS_OFFSET, a wrap past 2^32, a
+stride change and the first seed of a flow still divide, and a header with
+scaled bits right behind such a header waits for the quotient before D4. A
+header with scaled bits decodes them in D4 against the low k bits of the
 older header's quotient, and its verdict in D5 needs the TS that they give,
 because the CRC covers it. A divider that produces digits by recurrence gives
-the most significant digits first, so the low bits that the decoding needs are
-the last to be known, and no part of the decoding can start earlier. The
+the most significant digits first, so the low bits that the decoding needs
+are the last to be known, and no part of the decoding can start earlier. The
 pipeline model meets the limit of 12 cycles only when a quotient is at the
 queue head at most 4 cycles after its grant (the 6 of this design give 15 in
-the model, which leaves out the redo and streams of more than three headers).
-A late verdict, taken once the quotient is in, cannot hand a decided row to
-the next header of its context, because the winning candidate, the state and
-the failure count all follow from the CRC, so the next header is held instead.
+the model, which leaves out the small step, the redo and streams of more than
+three headers). A late verdict, taken once the quotient is in, cannot hand a
+decided row to the next header of its context, because the winning
+candidate, the state and the failure count all follow from the CRC, so the
+next header is held instead.
 
-Three redesigns were built on copies of the RTL and measured with the bench,
-the pipeline model and a synthesis of ``rohc_dcp`` alone as in section 3.
-Each is a patch to the released tree with its own record (seed studies
+The rate run's stream in which unscaled TS bits 16 to 1,000 strides and a part
+of a stride on take turns with scaled bits, each pair behind the one before
+at full rate, takes 4.850 cycles per header with first outputs up to 19
+cycles after acceptance, because each scaled header waits for the division
+of the header before it. This is over the figures that the design
+specification, section 6.6, gives for every other stream, and it is listed
+as a miss of its own.
+
+Three redesigns were built earlier on copies of the RTL of release 1.0 and
+measured with the bench, the pipeline model and a synthesis of ``rohc_dcp``
+alone as in section 3. Each is a patch with its own record (seed studies
 shortdiv, smallstep and reciprocal), and ``make seed-study-NAME`` repeats its
-bench figures. None is in the released design. The figures are listed below,
-in cycles per header, with the latest first output in cycles after
-acceptance.
+bench figures on that RTL. The small step of section 7.1 follows the second
+of them, rebuilt on the present row: the study kept TS_OFFSET in spare bits
+of the row, which the offset shift now uses, and let the scaled header
+behind a small step enter D4 at once, dropping the seed where candidate 3
+won. The figures of the studies are listed below, in cycles per header, with
+the latest first output in cycles after acceptance; they were measured with
+the bench of that release, which lacks the present streams.
 
 =====================  ========  ===========  ===========  ===========  ===========
-Figure                 Released  Shorter      Small step   Reciprocal   Limit
-                                 divider                   of stride
+Figure                 Release   Shorter      Small step   Reciprocal   Limit
+                       1.0       divider                   of stride
 =====================  ========  ===========  ===========  ===========  ===========
 dcp_errors             2.045     2.034        2.000        2.000        2.000
 design cases           2.295     2.246        2.131        2.230        2.000
@@ -461,7 +558,7 @@ model passes at        15        14 to 18     17 to 18     12           12
                                               steps
 latest new path (ps)   --        1,095 to     within       1,026 to     about 990
                                  1,123        20 ps of     1,145
-                                              released
+                                              release 1.0
 cells added            --        none         1,000 to     11,100
                                               2,300
 =====================  ========  ===========  ===========  ===========  ===========
@@ -470,12 +567,9 @@ cells added            --        none         1,000 to     11,100
   makes zero, so a seed is at the queue head 5 cycles after its grant for
   strides of 16 to 1023 and 4 from 1024. The SN distance is added at the
   merge, and an inferred TS is granted in D4. A 16-bit stride never leaves
-  few enough digits for 3 cycles at three radix-4 digits a stage.
-- Small step. A reseed within 16 strides of its reference takes TS_SCALED
-  and TS_OFFSET from 15 parallel compares with the multiples of the stride,
-  without the divider, and the rows keep TS_OFFSET. Steps of 16 strides or
-  more (a silence gap of voice), stride changes and the first seed of a flow
-  still divide and are held as before.
+  few enough digits for 3 cycles at three radix-4 digits a stage. At 5
+  cycles a stream like the one above still takes 4.5 cycles per header.
+- Small step. As in section 7.1, in three versions of the hold.
 - Reciprocal of the stride. The dynamic row keeps a 32-bit reciprocal that
   the divider forms with each new stride, and a two-cycle product gives the
   quotient of every seed with an unchanged stride (exact for every TS and
@@ -484,14 +578,12 @@ cells added            --        none         1,000 to     11,100
   so its product starts in D5 and the next header waits 2 cycles. The
   pipeline model, at most three headers, passes at 12, while the bench's
   longer streams reach 13 and 15. The product's two cycles miss the clock in
-  every synthesis draw.
+  every synthesis draw, and the present row has no 32 bits to spare for it.
 
-Every study therefore still holds a header of the UO-1 or UOR-2 family behind
-some reseed of its context. Meeting both limits on every stream would need a
-quotient in one cycle from a TS known only at the end of D4, which none of
-the three reaches. The holds of section 7 stay, and the rate and latency
-misses stand (design specification, section 6.6). The small step and the
-reciprocal could be combined, which was not built.
+Meeting both limits on every stream would need a quotient in one cycle from a
+TS known only at the end of D4, which none of the three reaches. The holds
+of section 7 stay for large steps, and the rate and latency misses stand
+(design specification, section 6.6).
 
 8 Feedback
 ==========
@@ -607,25 +699,39 @@ and refreshes followed at once by scaled headers. The bench's rate run, with
 the source always valid and the sink always ready, measures the figures
 below in sign-off's bench check. Every case takes exactly 2 cycles per header
 except the streams that hold a header for a seed or hold the write of a
-division's owner (section 7).
+division's owner (section 7). The streams behind a reseed each use a stride
+of 160 after an IR-DYN that moves TS by 12,345.
 
-========================  ====================  ==========================
-Stream                    Cycles per header     Note
-========================  ====================  ==========================
-dcp_errors                2.045                 88 headers
-design cases              2.295                 61 headers
-seed stream               3.806                 31 headers, up to 17 cycles
-unscaled stream           2.500                 12 headers, up to 9 cycles
-other cases               2.000                 P16 up to 13 cycles
-========================  ====================  ==========================
+===============================  ==================  ==============================
+Stream                           Cycles per header   Note
+===============================  ==================  ==============================
+dcp_errors                       2.023               88 headers
+design cases                     2.230               61 headers
+seed stream                      2.935               31 headers, up to 12 cycles
+unscaled stream (UOR-2-TS)       2.500               12 headers, up to 9 cycles
+UO-1-ID with unscaled bits       2.500               12 headers, up to 9 cycles,
+                                                     with a TS step or a new stride
+unscaled bits, then headers      2.500               24 headers, up to 9 cycles
+without TS bits
+unscaled bits 1 to 50 on, then   2.600               40 headers, up to 14 cycles,
+scaled bits                                          with 3 or 4 TS octets
+unscaled bits 16 to 1,000        4.850               40 headers, up to 19 cycles,
+strides on, then scaled bits                         a miss of its own (section 7.2)
+small step repaired by the       2.000               16 headers, up to 14 cycles
+previous reference
+other cases                      2.000               P16 up to 13 cycles
+===============================  ==================  ==============================
 
-The latest first output over the run's 979 decompressor headers comes 17
-cycles after acceptance, and over the errors run's 3,458 headers 18 cycles,
-against the limit of 12. Streams that the bench does not contain can reach up
-to 28 cycles, the bound of the design specification, section 6.6. With ``+seed=8`` the workload run also meets the case and measures 2.003 cycles per header (two
-UO-1 held 4 cycles each), while its default seed measures 2.000.
+The latest first output over the run's 1,225 decompressor headers comes 19
+cycles after acceptance, in the stream of large steps, and over the errors
+run's 3,458 headers 18 cycles, against the limit of 12. Streams that the bench
+does not contain can reach up to 28 cycles, the bound of the design
+specification, section 6.6. With ``+seed=8`` the workload run also meets the case and measures 2.001 cycles
+per header (two UO-1 held 1 cycle each), while its default seed measures
+2.000.
 
-The results of the synthesis of section 3 are listed below.
+The results of the synthesis of section 3, of the RTL before the class-based
+hold and the small step, are listed below.
 
 ====================  ==============  =======================================
 Figure                Value           Note

@@ -237,15 +237,20 @@ decompressor, section 9.
    * - Back-to-back headers on one context
      - Each header uses the update of the one before it, taken by forwarding
        inside the pipeline. The rate stays one header every 2 cycles, with
-       two exceptions in the decompressor. A header with scaled TS bits, or
-       a UO-0 behind a header with unscaled TS bits, waits before D4 for a
-       timestamp seed up to 7 cycles (6 behind a division, 7 behind one
-       that is redone). A header that owns a division holds the pipeline
-       before its context write up to 3 cycles, so a stream of such headers
-       (UOR-2 with extension 3 and Tsc = 0) takes 2.500 cycles per header in
-       the bench. The pipeline holds as a whole, so a header can leave up to
-       21 cycles later than its nominal 7 (design specification, section
-       6.6).
+       exceptions in the decompressor. A header with scaled TS bits behind a
+       header whose seed needs a division (a new flow, a new stride, or a TS
+       step of 16 strides or more), or a header without TS bits behind a
+       repair that awaits two seeds, waits for that seed up to 7 cycles (6
+       behind a division, 7 behind one that is redone). Behind a TS step of
+       less than 16 strides the seed comes from a compare, and a header with
+       scaled bits waits 1 cycle. A header that owns a division holds the
+       pipeline before its context write up to 3 cycles, so a stream of such
+       headers (UOR-2 or UO-1-ID with extension 3 and Tsc = 0) takes 2.500
+       cycles per header in the bench. The pipeline holds as a whole, so a
+       header can leave up to 21 cycles later than its nominal 7 (design
+       specification, section 6.6). In the bench, small steps that take
+       turns with scaled bits give 2.600 cycles per header and first outputs
+       up to 14 cycles after acceptance, and large steps 4.850 and 19.
    * - Counter write and counter increment in one cycle
      - The write is kept and the increment is lost.
    * - IRQ_STATUS clear and a source event on the same bit in one cycle

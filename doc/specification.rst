@@ -19,11 +19,13 @@ returns the rebuilt header. The payload never passes through the block.
 
 Each direction accepts one header every 2 core cycles, back-to-back headers on
 one context included. The compressor returns its first output beat 10 cycles
-after acceptance and the decompressor 7 cycles after it. Behind timestamp seeds a
-decompressor header can leave up to 28 cycles after acceptance, over the
-limit of 12, because the whole pipeline holds while a header waits for a
-division (section 6.6). The seed path stays as built, because none of the three
-redesigns built as studies removes every hold at this clock (section 6.5). The block is one
+after acceptance and the decompressor 7 cycles after it. Behind timestamp
+seeds that need a division a decompressor header can leave up to 28 cycles
+after acceptance, over the limit of 12, because the whole pipeline holds
+while a header waits for the quotient (section 6.6). A TS that moves less than
+16 strides from an exact reference takes its seed from a compare instead;
+larger steps, stride changes and the first seed of a flow divide (section
+6.5). The block is one
 flat level in ASAP7 with a window depth (``WINDOW_DEPTH``) of 2 and 10 SRAM
 macros. It is laid out at 921.6 MHz,
 and a timing ECO on the routed database is to bring it to 952.32 MHz
@@ -216,27 +218,32 @@ quotient lands.
 
 The decompressor's divider has six stages of 2, 3, 3, 3, 3 and 2 digits, and
 its result returns six cycles after the grant. The decompressor keeps the last
-full TS (TS_REF), so a header without TS bits needs no seed. A header of the
-UO-1 or UOR-2 family, which may carry scaled TS bits, enters D4 only when no
-older header of its context awaits a seed. A UOR-2 whose TS bits are all
-unscaled (extension 3 with Tsc = 0) decodes against TS_REF and is not held.
-A header that may carry scaled bits is held when it follows, within two
-headers of its context, a header whose TS_SCALED has to come from the
-divider, until that seed is at the queue head. The cases
-and the merge rules are given in ROHC engine: decompressor, section 7.
+full TS (TS_REF), so a header without TS bits needs no seed. A header that
+carries scaled TS bits enters D4 only when no older header of its context
+awaits a seed. Whether a UO-1 or UOR-2 carries scaled bits depends on the
+class of its context, which the hold takes from the older header in flight:
+a UOR-2 or UO-1-ID whose TS bits are all unscaled (extension 3 with Tsc = 0),
+and a UO-1-ID or UOR-2-ID of class B without TS bits, are not held for a
+seed. A header with scaled bits is held when it follows, within two headers
+of its context, a header whose TS_SCALED has to come from the divider, until
+that seed is at the queue head.
 
-The pipeline model meets the latency limit only with a quotient at most 4
-cycles after its grant, which needs four radix-4 digits a stage against the
-three of section 9.2. A late verdict leaves the next header of the
-context without a decided row, so that header is held instead. Three
-redesigns were built on copies of the RTL and measured: a divider that skips
-the digits the stride makes zero (4 or 5 cycles), a small-step path that
-finds reseeds within 16 strides without the divider, and a reciprocal of the
-stride kept in the context with a two-cycle product. The best of them brings
-the seed stream to 2.645 cycles per header and the latest first output to
-13 cycles, and each still holds a header behind some
-reseed of its context. Their figures and causes are given in ROHC engine:
-decompressor, section 7.1.
+An IR, IR-DYN or header with unscaled TS bits whose TS lies less than 16
+strides from an exact reference (one whose TS_SCALED and TS_OFFSET are TS
+div and mod TS_STRIDE) takes TS_SCALED from a compare with the multiples of
+the stride in D5 and needs no quotient, so a header with scaled bits behind
+it waits one cycle. The cases and the merge rules are given in ROHC engine:
+decompressor, sections 7 and 7.1.
+
+For the steps that still divide, the pipeline model meets the latency limit
+only with a quotient at most 4 cycles after its grant, which needs four
+radix-4 digits a stage against the three of section 9.2. A late verdict
+leaves the next header of the context without a decided row, so that header
+is held instead. Of the three redesigns first built as studies on copies of
+the RTL (a divider that skips the digits the stride makes zero, the small
+step, and a reciprocal of the stride with a two-cycle product), the small
+step is the one built into the design; the others miss the clock or the
+rate. Their figures are given in ROHC engine: decompressor, section 7.2.
 
 6.6 Rate and latency
 --------------------
@@ -249,45 +256,58 @@ the limit of 12 cycles.
 Direction      Stages      Nominal  Worst                                      Limit
 =============  ==========  =======  =========================================  =====
 compressor     C0 to C12   10       10                                         12
-decompressor   D0 to D9    7        28 (18 in the bench, 15 in the model)      12
+decompressor   D0 to D9    7        28 (19 in the bench, 15 in the model)      12
 =============  ==========  =======  =========================================  =====
 
 The nominal figures and the rate come from the bench's workload run, which
 prints 2.000 cycles per header and latencies of 10 and 7 cycles. The
 decompressor takes exactly 2 cycles per header on every test case, except on
-two kinds of stream. In the first, a header that needs a real division is
-followed within two headers of its context by a header that may carry scaled
-TS bits, which waits before D4 for the quotient. In the second, headers that
-each own a division follow one another, such as UOR-2 with extension 3 and
+three kinds of stream. In the first, a header that needs a real division is
+followed within two headers of its context by a header with scaled TS bits,
+which waits before D4 for the quotient. In the second, headers that each own
+a division follow one another, such as UOR-2 or UO-1-ID with extension 3 and
 Tsc = 0. Such a header is granted in D5 and reaches D9 four cycles later, but
-its quotient comes six cycles after the grant, so the pipeline holds 2 cycles
-before its write. The bench's rate run measures 2.045 cycles per header on
-the dcp_errors case, 2.295 on its stream of the design cases, 3.806 on its
-seed stream and 2.500 on its stream of 12 unscaled UOR-2 behind a reseed, and
-first outputs up to 17 cycles after acceptance. Its errors run gives up to 18
-(ROHC engine: decompressor, section 12).
+its quotient comes six cycles after the grant, so the pipeline holds 2
+cycles before its write; a small step keeps its division and drops the
+result, so it meets this hold too. In the third, a header with scaled bits
+right behind a small step waits one cycle before D4. The bench's rate run
+measures 2.023 cycles per header on the dcp_errors case, 2.230 on its stream
+of the design cases, 2.935 on its seed stream, 2.500 on its streams of
+unscaled headers behind a reseed, 2.600 where unscaled steps of 1 to 50 take
+turns with scaled bits, and 4.850 where unscaled steps of 16 to 1,000 strides
+take turns with scaled bits. First outputs come up to 19 cycles after
+acceptance in the last stream and up to 14 in the others, and the errors run
+gives up to 18 (ROHC engine: decompressor, section 12). The figures of the
+miss are therefore 2.935 cycles per header and 18 cycles on every stream of
+the bench but the one of large steps, which passes them and is listed as a
+miss of its own.
 
 No legal stream gives a first output later than 28 cycles after acceptance.
 With the output ready, a header leaves 7 cycles after acceptance plus every
 cycle in which the pipeline holds meanwhile. Headers stand two stages apart,
 and every hold falls in phase 1, in which a header passes three positions
-before its beat leaves: in D1, in D3 and in D5. Each hold waits for a
-quotient. The division of the header in D5 is granted in the first cycle of
-that position and its quotient is at the queue head 6 cycles later, or 7
-after a redo, while the divisions of the headers in D7 and D9 were granted
-earlier. One position therefore holds at most 7 cycles, and 7 + 3 x 7 = 28.
-The figure is reached only where three headers of a context in a row each
-wait for the quotient of the header before them and own a division that is
-redone. Only a UO-1-ID with extension 3 that carries unscaled TS bits or a
-new TS_STRIDE both waits and divides, so streams without it leave within 21
+before its beat leaves: in D1, in D3 and in D5. The one exception is the wait
+in D4 of a header behind a small step whose verdict divides after all, which
+takes the place of the wait in D3 for the same quotient and ends in the same
+cycle. Each hold waits for a quotient. The division of the header in D5 is
+granted in the first cycle of that position and its quotient is at the queue
+head 6 cycles later, or 7 after a redo, while the divisions of the headers in
+D7 and D9 were granted earlier. One position therefore holds at most 7
+cycles, and 7 + 3 x 7 = 28. The figure is reached only where three headers
+of a context in a row each wait for the quotient of the header before them
+and own a division that is redone. Only a header without TS bits held by the
+repair hold whose extension 3 brings a new TS_STRIDE (a UO-1-ID or UOR-2-ID
+of class B) both waits and divides, so streams without it leave within 21
 cycles. Because the pipeline holds as a whole, a header of another context,
 or of one never written, is delayed by the same holds.
 
 The decompressor's pipeline model finds 15 cycles, which is below what the
 RTL gives. It runs at most three headers on two contexts, its quotient always
-comes 6 cycles after the grant, so it has no redo, and none of its
-decompressor headers both waits for a seed and owns a division. The misses
-follow from the divider's latency (section 6.5) and stand (section 14).
+comes 6 cycles after the grant, so it has no redo, none of its decompressor
+headers both waits for a seed and owns a division, and it models neither the
+small step nor the class of a context (each of its headers is marked as
+carrying scaled or unscaled bits). The misses follow from the divider's
+latency (section 6.5) and stand (section 14).
 
 7 Memories
 ==========
@@ -753,7 +773,9 @@ beat leaves within 12 cycles. The message model and the compressor's pipeline
 model pass. The decompressor's pipeline model fails on latency alone. It
 finds a first output 15 cycles after acceptance: it fails at a limit of 14
 and passes at 15, in a run longer than ``make model`` allows. The RTL gives
-up to 28 (section 6.6), through streams that the model leaves out.
+up to 28 (section 6.6), through streams that the model leaves out. The model
+does not hold the small step of the seed path or the class of a context
+(section 6.5), and was not run again for them.
 
 The models found these faults.
 
@@ -775,10 +797,10 @@ The models found these faults.
   header's update. Stale headers now forward to younger stale headers. The
   RTL does the same, because a header takes its forwarding sources in C1 and
   keeps them when they turn stale later (ROHC engine: compressor, section 8).
-- The decompressor's first output leaves late when a header of the UO-1 or
-  UOR-2 family waits before D4 for the seed of an older header of its
-  context. This stands as a miss against the limit of 12, in the bench
-  (up to 18 cycles), in the model (15) and at worst (28, section 6.6).
+- The decompressor's first output leaves late when a header with scaled TS
+  bits waits before D4 for the seed of an older header of its context. This
+  stands as a miss against the limit of 12, in the bench (up to 19 cycles),
+  in the model (15) and at worst (28, section 6.6).
 - The decompressor's model first counted waited cycles only up to 7, so it
   could show no first output later than 14 cycles. It now counts every
   waited cycle and holds the headers that the RTL holds: a header with
@@ -787,8 +809,8 @@ The models found these faults.
 - With the quotient 3 or 4 cycles after its grant (DIVIDER 3 or 4) the
   decompressor's model meets the limit of 12, and with 5 it misses it. A
   divider of 4 cycles for every stride does not fit this clock (section 9.2
-  and ROHC engine: decompressor, section 7.1), so no shorter seed path was
-  built.
+  and ROHC engine: decompressor, section 7.2), so the divider was kept, and
+  only small steps take their seed without it (section 6.5).
 
 The following had to be decided while writing the models, and the sections
 above follow them.
@@ -827,9 +849,8 @@ dividers            at most 4 cycles              8 stages (compressor),        
 stages and writes   C0 to C9 with write-back in   C0 to C12, writes in C6 and   Every write is an odd number of advances after the
                     C5, D0 to D7 with write-back  C12, D0 to D9, writes in D7   read, so reads and writes use different slot
                     in D5                         and D9                        phases (design review, case 5).
-latency             10 and 8 cycles               10 and 7 cycles, 21 worst     Section 6.6.
-                                                  seen, 18 or 19 in the
-                                                  model
+latency             10 and 8 cycles               10 and 7 cycles, 19 worst     Section 6.6.
+                                                  in the bench, 28 bound
 clock tree          BUFx12 tree, about 300 ps     SLVT buffers, 302 ps in       LVT buffers gave 416 ps in run 1, over the cap of
                     (estimate)                    run 14                        350 ps.
 macro clock lead    50 ps                         17.8 to 47.1 ps at FF, 33.5   The tap is the point of the tree whose arrival

@@ -38,10 +38,10 @@ The testbench has the twelve runs below, selected by ``+test=NAME``. Each ends
 with ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and applies the periods
 that it is given. All runs together must stay under 40 seconds, because
 sign-off repeats them for every netlist and mutant. On the RTL at commit
-``a1c672c`` (``make depth-sweep DEPTHS=2``) the eleven runs take 119,668
-cycles together, of which the loopback run takes 34,810, and the stress run
-takes 27,092. In sign-off's bench check the twelve runs take 1.7 s of
-simulation (``rtl_simulation_s``, sign-off run 18).
+``4e90509`` (``scripts/bench_figures.sh --all``) the eleven runs take 121,403
+cycles together, of which the loopback run takes 34,810 and the rate run
+9,440, and the stress run takes 26,716. In sign-off's bench check the twelve
+runs take 1.6 s of simulation (``rtl_simulation_s``, sign-off run 20).
 
 =============  ================================================================  ========
 Run            Checks                                                            Status
@@ -172,7 +172,14 @@ rate           Every case of ``tests/cases/`` on both directions with the       
                (reseed, unscaled TS bits, two unscaled headers in a row and
                a new stride, each followed at once by scaled bits), 12 UOR-2
                with unscaled TS bits back to back behind a reseed (context
-               150), and the compressor's cases (case 3, SN
+               150), the same with UO-1-ID of class B, with a TS step or a
+               new stride in each extension 3 (151, 152), unscaled headers
+               taking turns with UO-1-ID and UOR-2-ID without TS bits (157),
+               unscaled steps of 1 to 50 and of 16 to 1,000 strides with
+               three or four TS octets, each followed at once by scaled bits
+               (153 to 156), a small step that the previous reference
+               repairs followed at once by scaled bits (158), and the
+               compressor's cases (case 3, SN
                and TS jumps, TTL, PT and RND changes, a new flow) held back
                and then sent to the decompressor at full rate. Each stream
                must keep 2.000 cycles per header in each direction. It prints
@@ -290,8 +297,8 @@ ORs a write into the old row. The kit's model also returns unknown data in
 every cycle without a read, which the bench keeps, so that data used later than
 the cycle after its read shows up.
 
-One check fails on the RTL and stands as a known miss. It runs only with
-``+known_misses``, so that the sign-off runs stay clean, and is listed below.
+Two checks fail on the RTL and stand as known misses. They run only with
+``+known_misses``, so that the sign-off runs stay clean, and are listed below.
 
 ==============  ===================================================  ===========================
 Run             Check                                                Specification
@@ -299,18 +306,26 @@ Run             Check                                                Specificati
 rate, every     A decompressor header with scaled TS bits is held    design specification,
 run             for the seed of an older header of its context, so   section 6.6
                 the streams that reseed take more than 2 cycles per
-                header (dcp_errors 2.045, design cases 2.295, seed
-                stream 3.806, unscaled stream 2.500) and the held
+                header (dcp_errors 2.023, design cases 2.230, seed
+                stream 2.935, unscaled streams 2.500, small steps
+                taking turns with scaled bits 2.600) and the held
                 headers leave up to 18 cycles after their
-                acceptance (13 in P15 and P16, 17 in the seed
-                stream, 9 in the unscaled stream, 18 in the errors
-                run), and the workload with seed 8 measures 2.003.
-                The rate run fails the unscaled stream if it passes
-                3.806 cycles per header or 18 cycles, with or
-                without ``+known_misses``. ``make known-misses``
-                repeats the figures. ROHC engine: decompressor,
-                section 7.1 gives the three redesigns built as
-                studies and their figures.
+                acceptance (13 in P15 and P16, 12 in the seed
+                stream, 9 in the unscaled streams, 14 behind small
+                steps, 18 in the errors run), and the workload with
+                seed 8 measures 2.001. The rate run fails the
+                unscaled streams and the small steps if they pass
+                2.935 cycles per header or 18 cycles, with or
+                without ``+known_misses``.
+rate, with      Unscaled steps of 16 to 1,000 strides that take      design specification,
+``+known_``     turns with scaled bits (contexts 155 and 156) take   section 6.6; ROHC engine:
+``misses``      4.850 cycles per header, with first outputs up to    decompressor, section 7.2
+                19 cycles after acceptance, over the figures of the
+                miss above, because each scaled header waits for
+                the division of the header before it. The run
+                judges them against those figures only with
+                ``+known_misses``. ``make known-misses`` repeats
+                all figures.
 ==============  ===================================================  ===========================
 
 In the project's four-state simulator (``make four-state-misses``) the rate
@@ -447,9 +462,9 @@ stride, seed and valid bit, the output queue and the second beat of a long IR.
 =================
 
 The checks below complete the plan. Sign-off runs the first four, and the
-project's own scripts the rest. Layout run 29 is the current base, and ECO
-round E10 on it the 952.32 MHz revision, both judged by ``make signoff`` in a
-clean checkout of commit 11d905b (sign-off runs 18 and 19).
+project's own scripts the rest. Layout run 30 is the current base, and ECO
+round E11 on it the 952.32 MHz revision, both judged by ``make signoff`` in a
+clean checkout of commit 4e90509 (sign-off runs 20 and 21).
 
 .. list-table::
    :header-rows: 1
@@ -461,44 +476,44 @@ clean checkout of commit 11d905b (sign-off runs 18 and 19).
    * - bench on RTL
      - every run of section 2 ends with BENCH PASS
      - passed, in sign-off's bench check with the workload figures above
-       (16 of 16 items, the rate run's worst decompressor stream at 3.806
-       cycles per header, sign-off runs 18 and 19), and in CI at the main
-       line's head
+       (16 of 16 items, the rate run's worst decompressor stream at 4.850
+       cycles per header, the stream of large steps, sign-off runs 20 and
+       21), and in CI at the main line's head
    * - gate-level simulation
      - every run passes on the synthesized and on the final netlist, from
        three random start states and from all ones, for the base and for the
        ECO database
-     - passed: 24 of 24 items on run 29 (sign-off run 18) and 24 of 24 on
-       round E10 (sign-off run 19)
+     - passed: 24 of 24 items on run 30 (sign-off run 20) and 24 of 24 on
+       round E11 (sign-off run 21)
    * - coverage
      - all runs together reach 90% of lines and of branches
-     - passed: 98.4% of lines and 97.2% of branches (sign-off runs 18 and
-       19)
+     - passed: 98.5% of lines and 97.3% of branches (2,991 of 3,037 and
+       1,041 of 1,070, sign-off runs 20 and 21)
    * - mutants
      - 26 of 30 mutants over all modules and 14 of 20 in control logic make
        some run fail or hang, and every run passes without one
-     - passed: 27 of 30 and 20 of 20 (sign-off runs 18 and 19). The three
+     - passed: 27 of 30 and 20 of 20 (sign-off runs 20 and 21). The three
        survivors, all in the compressor, change no output that any input
        can reach at window depth 2 (table below).
    * - scan shift simulation
      - each of the 16 chains, on the stitched netlist at 10 ns with
        ``scan_en`` at 1, returns a walking one and an alternating pattern
        after its length, inverted at every SDFHx1 stage
-     - passed on run 29's placed and routed netlists and on round E10's
-       routed netlist, all 16 chains (``make signoff`` at commit 11d905b)
+     - passed on run 30's placed and routed netlists and on round E11's
+       routed netlist, all 16 chains (``make signoff`` at commit 4e90509)
    * - four-state reset simulation
      - from an all-unknown start, with both resets asserted for 4 cycles of
        each clock, no valid, ready, response or interrupt output is unknown
        after release, on RTL and the final netlist
-     - passed on the RTL and on the routed netlists of run 29 and round E10
-       (``make signoff`` at commit 11d905b)
+     - passed on the RTL and on the routed netlists of run 30 and round E11
+       (``make signoff`` at commit 4e90509)
    * - equivalence
      - the placed and the final netlist are proved equal to the RTL in
        functional mode (``scan_en`` at 0), with the macros compared at their
        pins
-     - proved on run 29's final netlist by sign-off's equiv check (6 of 6
-       items, sign-off run 18), and on round E10's netlist by the equivalence
-       tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 19)
+     - proved on run 30's final netlist by sign-off's equiv check (6 of 6
+       items, sign-off run 20), and on round E11's netlist by the equivalence
+       tool (``make eco-equiv``) and sign-off's equiv check (sign-off run 21)
 
 At window depth 2 the three survivors change nothing that any input can
 reach, so no bench run at that depth can catch them. Sign-off's proof cannot show this, because it leaves
@@ -875,6 +890,28 @@ commit ``bb2676a`` and passes with the fix.
   INVALIDATE now sends the only STATIC-NACK, and a context whose valid bit is
   clear is taken to have sent nothing. Its first word makes it valid in NC
   with U-mode, so that its row keeps the level.
+
+Two rate faults of the decompressor held headers behind timestamp seeds
+longer than the figures given for that miss, although every header was
+rebuilt right. Each has a case in the rate run that fails on the RTL of
+commit ``a82684e`` and passes on the present RTL.
+
+- A UO-1-ID of class B with extension 3 and Tsc = 0 carries only unscaled TS
+  bits, but D1 took every UO-1 as carrying scaled bits, so it was held for
+  the seed of the header before it, which it does not need (contexts 151 and
+  152: 6.833 cycles per header and 25 cycles before, 2.500 and 9 now). A
+  UO-1-ID or UOR-2-ID of class B without TS bits was held the same way
+  (context 157: 4.750 and 19 before, 2.500 and 9 now). The hold now judges
+  each packet in its context's class (ROHC engine: decompressor, section 7).
+- Unscaled TS bits off the stride grid taking turns with scaled bits made
+  every scaled header wait for a division (contexts 153 and 154: 4.850
+  cycles per header and 19 cycles before, 2.600 and 14 now). Small steps now
+  take their seed from a compare (ROHC engine: decompressor, section 7.1).
+  The same stream with steps of 16 strides or more (contexts 155 and 156)
+  still gives 4.850 and 19, a known miss of section 2. A small step that the
+  previous reference repairs, followed at once by scaled bits (context 158),
+  passes only while the header behind waits in D4 for the redone division:
+  with that hold removed its four UO-1 are not rebuilt.
 
 6.1 Random streams against the reference model
 ----------------------------------------------
