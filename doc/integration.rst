@@ -42,17 +42,17 @@ at these pins. The top's tree must balance its other sinks to the insertion
 delay at the block's port registers, listed below from the clock report of
 each revision (``make clock-report`` and ``make eco-clock-report``, extracted
 wires, one session for SS and FF and one for TT). The ECO resizes no clock
-cell, so both revisions agree within 0.7 ps.
+cell, so both revisions agree within 0.3 ps.
 
 ========  ======  ============================  ============================
-Clock     Corner  Base (run 29): mean, latest   ECO (round E10): mean, latest
+Clock     Corner  Base (run 30): mean, latest   ECO (round E11): mean, latest
 ========  ======  ============================  ============================
-``clk``   SS      280.3 ps, 294.7 ps            280.4 ps, 295.4 ps
-``clk``   TT      216.4 ps, 229.0 ps            216.5 ps, 229.4 ps
-``clk``   FF      183.3 ps, 195.6 ps            183.4 ps, 195.8 ps
-``aclk``  SS      179.1 ps, 179.9 ps            179.1 ps, 179.9 ps
-``aclk``  TT      138.3 ps, 139.3 ps            138.3 ps, 139.3 ps
-``aclk``  FF      117.3 ps, 118.4 ps            117.3 ps, 118.4 ps
+``clk``   SS      288.9 ps, 299.6 ps            289.1 ps, 299.9 ps
+``clk``   TT      223.6 ps, 233.6 ps            223.7 ps, 233.8 ps
+``clk``   FF      189.6 ps, 199.1 ps            189.7 ps, 199.3 ps
+``aclk``  SS      167.5 ps, 168.0 ps            167.5 ps, 168.0 ps
+``aclk``  TT      129.6 ps, 130.1 ps            129.6 ps, 130.1 ps
+``aclk``  FF      110.0 ps, 110.5 ps            110.0 ps, 110.5 ps
 ========  ======  ============================  ============================
 
 The port budgets count from the mean arrival at the port registers, so the
@@ -211,11 +211,12 @@ to M7. The static IR drop limit is 2% per rail for the block and the modem's
 grid together, of which the block takes 1.5%. The block's analysis feeds
 each M9 strap where the modem's supply straps are taken to cross it, every
 50 um up the die and 16 um wide. At TT on the workload, with 2.5 mW per SRAM
-macro, the sign-off command's ir check passes the base (run 29, sign-off run
-18) with 1.06% on VDD and 1.08% on VSS, and the 952.32 MHz revision (round
-E10, sign-off run 19) with 1.10% and 1.11%, each read from the check's
-voltage files. The worst points are a clock leaf buffer at (293.71, 107.73)
-on VDD and an output buffer at (310.26, 153.90) on VSS.
+macro, the sign-off command's ir check passes the base (run 30, sign-off run
+20) with 1.29% on VDD and 1.37% on VSS, and the 952.32 MHz revision (round
+E11, sign-off run 21) with 1.33% and 1.42%, each read from the check's
+voltage files. The worst points are a repair buffer at (2.40, 158.49) on
+VDD, west of the first VDD strap, and an output buffer at (310.26, 145.26)
+on VSS.
 The modem's grid must keep its own drop, down to those crossings, under
 0.5% (3.5 mV).
 
@@ -266,8 +267,8 @@ a typical-corner view only, so paths through it are estimates.
 10 Layout figures
 =================
 
-The figures below come from run 29, the base at 921.6 MHz, from ECO round
-E10 on it, and from the sign-off runs on both (sign-off runs 18 and 19 of
+The figures below come from run 30, the base at 921.6 MHz, from ECO round
+E11 on it, and from the sign-off runs on both (sign-off runs 20 and 21 of
 the run records), which both end in SIGNOFF PASS. Slacks depend on paths
 through the SRAM macros, whose typical view stands in for SS and FF, so they
 are estimates.
@@ -276,14 +277,14 @@ are estimates.
 Figure                        Value
 ============================  =================================================
 Outline                       die 312.66 x 208.44 um, core 308.34 x 204.12 um
-Standard cells                154,445 (fill, tap and decap left out); 154,462
+Standard cells                154,859 (fill, tap and decap left out); 154,870
                               after the ECO
 SRAM macros                   10 fakeram_256x128 in one row along the south edge
 Clock insertion delay         section 2, both revisions
-Worst setup slack (sign-off)  +25.0 ps at 921.6 MHz, +26.3 ps at 1050.06 ps
-Worst hold slack (sign-off)   +11.4 ps (base), +9.8 ps (ECO), at FF
-Static IR drop (sign-off)     1.06% VDD, 1.08% VSS (base); 1.10%, 1.11% (ECO)
-Power at TT, workload         91.28 mW (base), 93.52 mW (ECO, at 1050.06 ps)
+Worst setup slack (sign-off)  +23.9 ps at 921.6 MHz, +14.7 ps at 1050.06 ps
+Worst hold slack (sign-off)   +12.1 ps (base), +9.8 ps (ECO), at FF
+Static IR drop (sign-off)     1.29% VDD, 1.37% VSS (base); 1.33%, 1.42% (ECO)
+Power at TT, workload         92.19 mW (base), 94.48 mW (ECO, at 1050.06 ps)
 ============================  =================================================
 
 The sign-off command's slack check passes all 36 items (func and shift, SS,

@@ -12,7 +12,7 @@ ROHC engine: run table
 Every layout run of ``rohc_top`` that decided something is listed below. The
 slacks are the flow's own reports at the slow corner (SS) with OCV and
 uncertainty, at 1085.069 ps (the ECO rounds at 1050.069 ps, round E3
-again at 1050.06 ps with the same figures, and rounds E4 to E10 at 1050.06 ps), and the hold figure is
+again at 1050.06 ps with the same figures, and rounds E4 to E11 at 1050.06 ps), and the hold figure is
 the worse of SS and FF. Overflow is the number of global-route edges over the
 adjusted capacity (from run 7 on, all of them with free tracks left), and DRC
 is the router's count after detailed routing. Area is the standard-cell area
@@ -60,6 +60,12 @@ E8     GDS (ECO)       2       +19.0       0           +10.1     --        0    
 E9     GDS (ECO)       2       +20.0       0           +10.1     --        0      --
 29     GDS             2       +15.5       0           +12.1     12        0      20,925
 E10    GDS (ECO)       2       +18.4       0           +10.1     --        0      --
+30a    GDS             2       -160.5      -116,867    +10.1     --        --     --
+30b    global route    2       -33.2       -976.3      -12.5     --        --     --
+30c    GDS             2       -11.0       -76.8       +12.3     --        --     --
+30d    GDS             2       -32.6       -5,296.6    +10.8     --        --     --
+30     GDS             2       +7.0        0           +12.2     38        0      20,476
+E11    GDS (ECO)       2       +18.4       0           +10.1     --        0      --
 =====  ==============  ======  ==========  ==========  ========  ========  =====  ============
 
 The records below give the cause and the decision of each run. Sign-off runs
@@ -117,6 +123,12 @@ records.
   read-back
 * signoff10.rst: ``make signoff`` on run 29 and round E10 alone from a clean
   checkout (sign-off runs 18 and 19, both SIGNOFF PASS), the own checks, the
+  drc sample and the hand-off read-back
+* run30.rst: the decompressor's class-based hold and small step, the trials
+  of the small step (runs 30a to 30d) and synthesis at high effort (run 30),
+  and ECO round E11
+* signoff11.rst: ``make signoff`` on run 30 and round E11 from a clean
+  checkout (sign-off runs 20 and 21, both SIGNOFF PASS), the own checks, the
   drc sample and the hand-off read-back
 
 The seed-path studies of the decompressor, each a patch to the released
